@@ -170,7 +170,7 @@ Formats
      - 16 each, signed
      - 2^12 (input LSB / 16)^2
    * - R, noise power
-     - 16, 1 to 32,767
+     - 15 bits, 16 to 32,767
      - as P
    * - K0, K1, gain
      - 16, signed
@@ -212,7 +212,8 @@ Tracker
 -------
 
 The tracker keeps, for each grid position p and branch b, the entry
-(H, D, P00, P01, P11, R). Each accepted burst processes every entry p = 0 to
+(H, D, P00, P01, P11, R, U). U is set by the entry's first update since the
+restart and is kept by predictions. Each accepted burst processes every entry p = 0 to
 p_last of its branch exactly once, in ascending order. Each entry is predicted,
 updated when p carries a pilot, and written back.
 
@@ -225,8 +226,12 @@ initial state instead of the memory's content:
 
 .. code-block:: text
 
-   H = 0, D = 0, P00 = P_INIT, P01 = 0, P11 = P_INIT, R = R_INIT
-   P_INIT = 1024, R_INIT = 256
+   H = 0, D = 0, P00 = P_INIT, P01 = 0, P11 = P_INIT_SLOPE, R = R_INIT, U = 0
+   P_INIT = 1024, P_INIT_SLOPE = 64, R_INIT = 256
+
+The slope starts with a much smaller variance than the channel, so that the
+first update after a restart takes almost all of the innovation into H and
+little into D.
 
 Prediction
 ~~~~~~~~~~
@@ -242,7 +247,7 @@ burst:
    P01p = sat(P01 + P11, 16)
    P11p = max(0, sat(P11 + q_d, 16))
 
-A position without a pilot is written back as (Hp, Dp, P00p, P01p, P11p, R).
+A position without a pilot is written back as (Hp, Dp, P00p, P01p, P11p, R, U).
 
 Update
 ~~~~~~
@@ -262,7 +267,9 @@ At a pilot:
    P01' = sat(P01p - rnd(K0 * P01p, 14), 16)
    P11' = max(0, sat(P11p - rnd(K1 * P01p, 14), 16))
    v   = min((e_i^2 + e_q^2) >> 12, 131071)
-   R'  = min(max(R + rnd(v - P00p - R, 4), 1), 32767)
+   R'  = min(max(R + rnd(v - P00p - R, 4), R_MIN), 32767)
+   U'  = 1
+   R_MIN = 16
 
 Every P on a right-hand side is the predicted value. In particular P11' uses
 P01p and not P01'. With P00p = P01p = P11p = R = 4096, K0 = K1 = 8192 (one
@@ -270,15 +277,20 @@ half) and P11' = 2048; the updated P01 would give 3072.
 
 The gain depends only on the memory read, so it is computed while the pilot is
 still in the extractor. The noise estimate R follows the innovation power less
-the prediction error, so it estimates the noise alone.
+the prediction error, so it estimates the noise alone. Its floor R_MIN keeps
+S away from zero on a static channel, where q = 0 lets the covariance decay.
+Without the floor a static channel at 25 dB drove R to one LSB and the
+covariance to zero, after which the gain saturated and the estimate never
+recovered.
 
 Covariance scale
 ~~~~~~~~~~~~~~~~
 
 P_INIT and the largest process noise are chosen so that no P term saturates
 before a position's first update after a restart. A position whose first pilot
-comes four symbols after a restart is predicted four times from P_INIT with
-the largest entry of the process-noise table (q_h = 1024, q_d = 256):
+comes four symbols after a restart is predicted four times from the initial
+state with the largest entry of the process-noise table (q_h = 1024,
+q_d = 256):
 
 .. list-table::
    :header-rows: 1
@@ -288,23 +300,23 @@ the largest entry of the process-noise table (q_h = 1024, q_d = 256):
      - P01p
      - P11p
    * - 1
-     - 3,072
-     - 1,024
-     - 1,280
+     - 2,112
+     - 64
+     - 320
    * - 2
-     - 7,424
-     - 2,304
-     - 1,536
+     - 3,584
+     - 384
+     - 576
    * - 3
-     - 14,592
-     - 3,840
-     - 1,792
+     - 5,952
+     - 960
+     - 832
    * - 4
-     - 25,088
-     - 5,632
-     - 2,048
+     - 9,728
+     - 1,792
+     - 1,088
 
-The worst P00p is 25,088, below 32,767, and S stays below 2^16 because R is at
+The worst P00p is 9,728, below 32,767, and S stays below 2^16 because R is at
 most 32,767. The clamps of P00 and P11 at zero and of S at one hold the
 filter's invariants where rounding would break them.
 
@@ -319,10 +331,13 @@ Over the pilots of every burst of a symbol, the estimator accumulates
    C = C + ((z16_i * a_i + z16_q * a_q) >> 12)
    E = E + max(0, ((z16_i^2 + z16_q^2) >> 12) - R)
 
-where Hp, Dp and R are the values read for that pilot's entry. a is the
-estimate that the position had after its update four symbols earlier. E has
-the pilots' noise power removed with the per-position noise estimate R, so a
-static channel in noise gives C / E near one. C and E are 40-bit accumulators.
+where Hp and Dp are the predicted values of that pilot's entry and R is the
+value read. a is the estimate that the position had after its update four
+symbols earlier. E has the pilots' noise power removed with the per-position
+noise estimate R, so a static channel in noise gives C / E near one. C and E
+are 40-bit accumulators, C signed and E unsigned, and both wrap. A pilot is
+accumulated only when its entry was read with U = 1, because the a of an entry
+that has had no update is zero and would read as motion.
 
 A symbol starts with every accepted branch 0 burst. At that start the index in
 use takes the pending index, the pending index takes the result of the symbol
@@ -330,9 +345,10 @@ that just ended, and C and E are cleared. The result of a symbol is
 
 .. code-block:: text
 
-   index = 0                                  if E = 0
+   index = 0                                  in the first 8 symbols after a restart
+         = 0                                  if E = 0
          = count of j in 0..6 with 256 C < THRESHOLD[j] * E   otherwise
-   THRESHOLD = 250, 244, 232, 216, 192, 160, 128
+   THRESHOLD = 240, 224, 200, 176, 144, 112, 80
 
 The index of symbol l therefore sets the process noise of symbol l + 2. The
 delay of one symbol gives the last pilots of symbol l time to be accumulated
@@ -369,7 +385,11 @@ while the first entries of symbol l + 1 are already being predicted.
      - 128
      - 256
 
-At a restart the index in use, the pending index, C and E are all cleared.
+At a restart the index in use, the pending index, C, E and the count of
+symbols since the restart are all cleared. The first eight symbols give index 0
+because their entries have had one update at most, with a noise estimate still
+far from the noise, and so read noise as motion. The first result that counts,
+that of symbol 8, is in use from symbol 10.
 
 Slope normalizer
 ----------------
@@ -519,7 +539,7 @@ bank and a covariance bank. Both are always written whole.
      - H_q
      - H_i
    * - covariance
-     - R
+     - U (bit 63), R (bits 62:48)
      - P11
      - P01
      - P00

@@ -62,17 +62,17 @@ function in ``model/test_model.py``, and flow runs by their record in
      - Four predictions after a restart from P = diag(4096, 4096) saturated P00 and gave a negative P11, and the filter diverged.
      - medium
      - P_INIT = 1024 and the largest process noise (1024, 256) keep P00 at most 25,088 after four predictions. P00 and P11 are clamped at zero and S at one.
-     - ``test_covariance_after_restart``, ``test=restart_noise``
+     - ``test_r9_worst_case_predictions_do_not_saturate``, ``test=restart_noise``
    * - R10
      - Updating P11 from the already updated P01 gives 0.75 where the filter needs 0.5.
      - medium
      - Every right-hand P of the update is the predicted value.
-     - ``test_update_uses_predicted_covariance``
+     - ``test_r10_update_uses_predicted_covariance``
    * - R11
      - The window p - TAPS/2 + 1 to p + TAPS/2 used the wrong number of positions for odd TAPS.
      - medium
      - The window runs from p - floor((TAPS - 1) / 2) to p + floor(TAPS / 2), and the look-ahead is 1 + 3 floor(TAPS / 2).
-     - ``test_window_positions``
+     - ``test_r11_window_uses_taps_positions``
    * - R12
      - Supply straps at one end of a macro leave most of its VDD! stripes unconnected.
      - medium
@@ -91,8 +91,8 @@ function in ``model/test_model.py``, and flow runs by their record in
    * - S2
      - A static channel at 5 dB C/N gives C / E of about 0.85, the same as a fast-moving channel, so noise selected high process noise.
      - medium
-     - E has the pilots' noise power removed with the per-position noise estimate R, which excludes the prediction error.
-     - ``test_static_low_snr_keeps_low_doppler``, ``test=static_noise``
+     - E has the pilots' noise power removed with the per-position noise estimate R, which excludes the prediction error. Only pilots of entries that have had an update are accumulated, the slope starts with a small variance, and the first eight symbols after a restart give index 0.
+     - ``test_static_low_snr_keeps_doppler_index_low``, ``test=static_noise``
    * - S3
      - hresetn during a configuration transfer cleared the crossing word bit by bit while the core captured it, loading a torn word.
      - high
@@ -107,4 +107,9 @@ function in ``model/test_model.py``, and flow runs by their record in
      - The Doppler index of a symbol cannot reach the predictions of the next symbol, whose first entries are read in the gap before the last pilots of the symbol are accumulated.
      - medium
      - The index of symbol l sets the process noise of symbol l + 2, as the specification states.
-     - the model and every bench run, bit-exact
+     - ``test_doppler_index_delay``, and every bench run, bit-exact
+   * - D2
+     - On a static channel at 25 dB the noise estimate fell to one LSB while the covariance decayed to zero, so S was one, K1 saturated and the estimate ran into saturation for good.
+     - high
+     - R has a floor of 16.
+     - ``test_static_channel_tracking_does_not_diverge``

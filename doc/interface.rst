@@ -350,8 +350,12 @@ previous snapshot's.
 
 CTRL, DS_THRESHOLD, STATUS and BURSTS are backed by the core. While the core
 is held in reset, and until the configuration sent after its release has been
-loaded, every access to them gets ERROR and has no effect. ID, IRQ_STATUS and
-IRQ_ENABLE always answer OKAY.
+loaded and the first status snapshot after it has arrived, every access to
+them gets ERROR and has no effect. This lasts up to about 16 hclk cycles after
+the later release. Because rst_n reaches hclk through a synchronizer, an access
+in the first two hclk cycles after rst_n falls can still get OKAY. ID,
+IRQ_STATUS and IRQ_ENABLE always answer OKAY. The first snapshot after a reset
+sets no IRQ_STATUS bit, because there is no earlier snapshot to compare with.
 
 Configuration and status crossings
 ----------------------------------
@@ -410,7 +414,9 @@ Resets
      - as both together. The core starts after the later release, once the configuration has arrived.
 
 The bus-facing flip-flops take ``hresetn`` directly, so a transfer in the first
-hclk cycle after its release is served. ``bist_ready`` is low in any reset.
+hclk cycle after its release is served. ``bist_ready`` is low in any reset,
+and falls by the third hclk edge after rst_n falls. Both clocks must run during
+either reset.
 
 BIST
 ----

@@ -570,3 +570,335 @@ The workload run of the testbench sustains, in this order, full load (two-branch
 2K with every burst at the minimum gap), one-branch 2K (one burst in each
 period T = 2 (1,705 + 16) cycles), and idle (clocks running, no bursts and no
 bus traffic). It prints the start and end of each window in nanoseconds.
+
+Clocks, resets and BIST
+-----------------------
+
+The core runs on clk and the registers and the BIST port on hclk, which is
+asynchronous to clk. Every signal that crosses between them is either a level
+or a toggle that passes a two-flop synchronizer (``sce_sync``), or a word that
+is held in flip-flops while its toggle crosses and is taken only after the
+toggle has been seen. The macro clock comes from one clock multiplexer
+(``sce_clock_mux``), clk in function and hclk in BIST, ahead of each macro's
+clock gate.
+
+Resets
+~~~~~~
+
+``hresetn`` goes straight to the asynchronous reset of every hclk flip-flop
+that needs one, so a transfer in the first hclk cycle after its release is
+served. ``rst_n`` enters through ``sce_reset_sync``, which asserts the core
+reset at once and releases it at the second clk edge after ``rst_n`` rises.
+With ``test_mode`` high the core reset follows ``rst_n`` directly. The reset
+of one domain reaches the other domain only as a level through a synchronizer,
+so no flip-flop is cleared asynchronously by the other domain's reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Registers
+     - Core and its configuration word
+     - Handshakes
+     - BIST
+   * - ``hresetn`` alone
+     - reset values, including the STATUS and BURSTS copy (zero)
+     - keep running with the word held, ``config_valid`` stays high
+     - fabric end cleared at once, core end when it sees the fabric end down
+     - port cleared, macros returned to the core, restart
+   * - ``rst_n`` alone
+     - kept, core-backed ones answer ERROR
+     - cleared, ``config_valid`` low, word back to the reset values
+     - core end cleared at once, fabric end when it sees the core end down
+     - port closed, macros returned, BIST entered again if ``bist_en`` is still high
+   * - both
+     - reset values
+     - cleared
+     - both ends cleared at once
+     - as for ``hresetn``
+
+After the later release the fabric end sends the whole configuration again.
+The core-backed registers (CTRL, DS_THRESHOLD, STATUS and BURSTS) answer
+ERROR for every address phase sampled from the third hclk edge after ``rst_n``
+falls (the fourth if the synchronizer resolves late), and after either reset
+until the configuration sent after the release has been loaded and the first
+status snapshot after the release has arrived. An address phase sampled at an
+earlier edge may still complete with OKAY.
+A write then updates the register and is part of the configuration sent after
+the release.
+
+Each reset must be held for at least 60 ns (three hclk periods, seven clk
+periods) with both clocks running. This covers the following:
+
+* The BIST port samples the core reset through a synchronizer. The core reset
+  lasts at least 60 ns plus two clk periods, so at least two hclk edges see it.
+* The BIST port clears its flip-flops through a synchronizer on hclk, which
+  needs three hclk edges.
+* At power-up the unreset synchronizer flip-flops, the BIST port and
+  ``bist_select`` settle from any start state while the resets are held.
+  The BIST command enables are cleared from the fourth hclk edge of the
+  reset until the second edge after its release.
+
+The configuration and status handshakes themselves need no minimum length,
+because each end stays down until it has seen the other end down.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric end holds a request toggle, a dirty flag and the 13-bit word in
+flight. The core end holds an acknowledge toggle and the loaded word. The word
+in flight has no reset and is loaded only at the edge that inverts the
+request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - hclk W
+     - a write to CTRL or DS_THRESHOLD completes, the register changes and the dirty flag is set
+   * - hclk W + 1
+     - send flag set, if no transfer is in flight and the fabric end is up
+   * - hclk W + 2 (S)
+     - word in flight loaded, request inverted, dirty flag cleared
+   * - clk C2
+     - request seen after the synchronizer (C1 is the first clk edge after S, C2 or C3 by metastability)
+   * - clk C3
+     - wait flag set, if the core end is linked and the fabric end is seen up
+   * - clk C4
+     - load flag set, if both still hold
+   * - clk C5
+     - configuration outputs loaded whole, acknowledge inverted, ``config_valid`` set
+   * - hclk H2
+     - acknowledge seen after the synchronizer (H1 is the first hclk edge after C5)
+   * - hclk H3
+     - send flag set again if a write arrived during the transfer
+
+The word is stable for at least four clk periods before C5, so the paths from
+the word in flight to the configuration outputs need a maximum delay of one
+clk period. A write during a transfer updates the register at once and is sent
+at H4. The core samples the loaded word only at burst starts.
+
+A word can be torn only when ``hresetn`` falls at the edge that loads it,
+because the sources of the word are reset at that moment. The fabric end's
+down flag rises asynchronously with the reset and crosses on a synchronizer of
+its own, so it is seen at most one clk edge after the request. The core end
+loads a word only after it has seen the request at two edges with the fabric
+end up at both, and so drops such a word.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+The core end sends the 39-bit snapshot of STATUS and BURSTS whenever any of
+its inputs differs from the last snapshot sent, and always first after the
+link comes up. A change that falls due during a transfer is sent after the
+acknowledgement, holding the latest values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - clk c
+     - a status input changes
+   * - clk c + 1
+     - send flag set, if no transfer is in flight and the core end is linked
+   * - clk c + 2 (S)
+     - snapshot in flight loaded, request inverted
+   * - hclk H2
+     - request seen after the synchronizer
+   * - hclk H3
+     - wait flag set, if the core end is seen linked
+   * - hclk H4
+     - load flag set, if it still is
+   * - hclk H5
+     - STATUS and BURSTS loaded whole, IRQ_STATUS bits set, acknowledge inverted
+
+A snapshot that the core reset catches as it is loaded is dropped in the same
+way, since the core end's state falls with the reset. The first snapshot
+after the link comes up sets no IRQ_STATUS bit, because after a reset there is
+no previous snapshot to compare with.
+
+Link handshake
+~~~~~~~~~~~~~~
+
+Each reset is brought to the other domain by the link handshake, which also
+orders the clearing of the two ends. The fabric end has a down flag, set by
+``hresetn``. The core end has a Gray-coded state (down 00, ready 01, linked
+11, leaving 10, written as link and up bits), reset to down by the core reset,
+so every sample of it is a state it has passed through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Transition
+     - Condition
+   * - core
+     - down to ready
+     - fabric end seen down; the synchronizer resets to up with the core, so the sample was taken after the core reset
+   * - core
+     - ready to linked
+     - fabric end seen up
+   * - core
+     - linked to leaving, then down
+     - fabric end seen down
+   * - fabric
+     - down to up
+     - core end seen ready
+   * - fabric
+     - up to down
+     - core end seen down or leaving, or ``hresetn``
+
+Each end clears its toggles and flags while it is down. An end in the down or
+ready state sends and loads nothing. The fabric end comes up only on ready,
+in which the core end has already cleared its side. The core end links only
+on a sample that shows the fabric end up after one that showed it down, so the
+fabric end has cleared its side first. After ``rst_n`` alone the core end
+stays down until the fabric end has gone down and back, so ``config_valid``
+rises only with a word sent after the release. ``fft_ready`` stays low until
+``config_valid`` is high.
+
+BIST
+~~~~
+
+Entry and exit are sequenced in the clk domain. The BIST port on hclk runs a
+four-phase handshake against ``bist_select``: it raises its request only when
+it sees ``bist_select`` low, and returns to idle only when it sees it low
+again. The macro gate enables come from hclk flip-flops while ``bist_select``
+is high and from clk flip-flops while it is low, and ``bist_select`` changes
+only after the domain that drives the enables has shown that its gates have
+closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Entry
+   * - hclk B0
+     - ``bist_en`` high, port idle, core seen running, ``bist_select`` seen low: request raised
+   * - clk, 2 or 3 edges after ``bist_en`` rises
+     - ``bist_hold`` high (``bist_en`` through a synchronizer), ``fft_ready`` low one edge later
+   * - clk Q2
+     - request seen after the synchronizer (Q1 is the first clk edge after B0)
+   * - clk Q3, Q4, Q5
+     - ``core_idle`` high and request seen at three edges in a row; ``bist_select`` rises at Q5
+   * - hclk G2
+     - ``bist_select`` seen (G1 is the first hclk edge after Q5)
+   * - hclk G3
+     - port granted, ``bist_ready`` high, command register opened
+   * - hclk G4
+     - first command registered
+   * - hclk G5
+     - first macro access
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Exit
+   * - hclk X0
+     - ``bist_en`` seen low: ``bist_ready`` low and the command enables cleared; the command registered at X0 - 1 is the last access
+   * - hclk X1
+     - request dropped (no macro edge at X1, the gates sampled a low enable before it)
+   * - clk R2
+     - request seen low (R1 is the first clk edge after X1)
+   * - clk R3, R4, R5
+     - request seen low at three edges in a row; ``bist_select`` falls at R5
+   * - clk R7
+     - ``bist_restart`` high for one cycle
+   * - clk R8
+     - ``bist_hold`` low, if ``bist_en`` is low
+   * - hclk
+     - the port returns to idle at the third hclk edge after ``bist_select`` falls
+
+On entry the last core access lies at least three clk periods before
+``bist_select`` rises, and the first BIST access at the fifth hclk edge
+after it or later. On exit the last BIST access lies at least one hclk period and four
+clk periods before ``bist_select`` falls, and the core accepts no burst until
+three clk edges after it. Both gate enables are low while the multiplexer
+switches, so the macros never see a pulse shorter than a clock phase and no
+access lies in the cycle before or after ``A_BIST_EN`` changes. The core must
+keep ``core_idle`` high only while no burst is in progress, every write-back
+is done and every core-side macro enable is low, and it raises no macro enable
+while ``bist_hold`` is high.
+
+A BIST command is registered at hclk edge m from the port when ``bist_en`` and
+``bist_ready`` are both high. A command with ``bist_wen`` high is a write,
+one with only ``bist_ren`` high is a read, and one with neither does nothing.
+The macros named by ``bist_men`` are accessed at edge m + 1, and a read
+registers the OR of their data on ``bist_dout`` at edge m + 2.
+
+The BIST port's flip-flops take ``hresetn`` through a synchronizer, so that
+the macro gate enables change only at hclk edges. ``bist_ready`` itself is
+cleared at once by ``hresetn``. In either reset the port runs the exit as if
+``bist_en`` had fallen: the third hclk edge after the reset asserts closes the
+port and the fourth drops the request. ``bist_select`` has no reset and the clk
+side returns the macros during the reset, so both clocks must run. After
+``rst_n`` alone ``bist_ready`` falls at the third hclk edge after ``rst_n``
+falls. The restart pulse is not given in a core reset, which is a restart
+itself. From an arbitrary power-up state the macro clocks may see short pulses
+until the resets have acted, which is harmless because the macro contents are
+undefined at power-up and the core reset is a restart.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+Every synchronizer is an instance of ``sce_sync`` or ``sce_reset_sync``, and
+its flip-flops are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Signal
+     - To
+     - Reset
+   * - ``u_reset_sync``
+     - ``rst_n``
+     - clk
+     - ``rst_n``
+   * - ``u_regs/u_receiver_sync``
+     - core end state (2 bits, Gray)
+     - hclk
+     - ``hresetn`` (to down)
+   * - ``u_regs/u_config_ack_sync``
+     - configuration acknowledge
+     - hclk
+     - ``hresetn``
+   * - ``u_regs/u_status_request_sync``
+     - status request
+     - hclk
+     - ``hresetn``
+   * - ``u_regs/u_core/u_sender_down_sync``
+     - fabric end down flag
+     - clk
+     - core reset (to up)
+   * - ``u_regs/u_core/u_config_request_sync``
+     - configuration request
+     - clk
+     - core reset
+   * - ``u_regs/u_core/u_status_ack_sync``
+     - status acknowledge
+     - clk
+     - core reset
+   * - ``u_bist/u_enable_sync``
+     - ``bist_en``
+     - clk
+     - none
+   * - ``u_bist/u_request_sync``
+     - BIST port request
+     - clk
+     - none
+   * - ``u_bist/u_port/u_select_sync``
+     - ``bist_select``
+     - hclk
+     - none
+   * - ``u_bist/u_port/u_core_running_sync``
+     - core out of reset
+     - hclk
+     - none
+   * - ``u_bist/u_port/u_fabric_sync``
+     - hclk out of reset
+     - hclk
+     - none

@@ -8,7 +8,6 @@
     "rtl/sce_reset_sync.sv",
     "rtl/sce_sram.sv",
     "rtl/sce_sram_group.sv",
-    "rtl/sce_recip.sv",
     "rtl/sce_regs_core.sv",
     "rtl/sce_regs.sv",
     "rtl/sce_bist_port.sv",
@@ -31,7 +30,7 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "scorpius_ce_tb",
-    "files": ["tb/scorpius_ce_tb.sv"],
+    "files": ["tb/sce_ahb_master.sv", "tb/scorpius_ce_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

@@ -60,6 +60,7 @@ module sce_regs (
   logic [2:0] index;
   logic       core_backed;
   logic       core_ready;
+  logic       core_held;
   logic       transfer_error;
   logic       transfer_ok;
 
@@ -68,7 +69,7 @@ module sce_regs (
   assign mapped      = (ahb_haddr[7:5] == 3'd0) && (index != 3'd7);
   assign core_backed = mapped && (index >= INDEX_CTRL) && (index <= INDEX_BURSTS);
 
-  assign transfer_error = transfer && ((ahb_hsize != 3'b010) || (core_backed && !core_ready));
+  assign transfer_error = transfer && ((ahb_hsize != 3'b010) || (core_backed && core_held));
   assign transfer_ok    = transfer && !transfer_error;
 
   // data phase
@@ -331,6 +332,33 @@ module sce_regs (
   end
 
   assign core_ready = receiver_linked && config_done && status_seen;
+
+  // core reset seen from the bus
+  // Only a core reset makes the core-backed registers answer ERROR. After
+  // hresetn alone they answer at once, so a transfer in the first hclk cycle
+  // after its release is served, and the word is sent once the link is up.
+  // This synchronizer has no reset, so that it tracks rst_n through hresetn.
+  logic core_reset_seen_n;
+  logic core_waiting;
+
+  sce_sync u_core_reset_sync (
+    .clock    (hclk),
+    .reset_n  (1'b1),
+    .data_in  (core_reset_n),
+    .data_out (core_reset_seen_n)
+  );
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      core_waiting <= 1'b0;
+    end else if (!core_reset_seen_n) begin
+      core_waiting <= 1'b1;
+    end else if (core_ready) begin
+      core_waiting <= 1'b0;
+    end
+  end
+
+  assign core_held = core_waiting || !core_reset_seen_n;
 
   // interrupt status, the first snapshot after a link-up sets no bit
   logic       irq_status_update;

@@ -1,0 +1,950 @@
+module sce_tracker (
+  input  logic         clock,
+  input  logic         reset_n,
+  input  logic         test_enable,
+
+  input  logic         start_read,
+  input  logic         start_address_high,
+  input  logic         early_valid,
+  input  logic         early_first,
+  input  logic [1:0]   early_phase,
+  input  logic [10:0]  early_position,
+  input  logic [1:0]   early_group,
+  input  logic [8:0]   early_row,
+  input  logic         early_restart,
+  input  logic         early_mode_4k,
+  input  logic         early_branch,
+  input  logic [1:0]   early_symbol,
+  input  logic         input_active,
+  input  logic         input_ended,
+  input  logic [10:0]  input_last_position,
+  input  logic         fft_ready,
+  input  logic [11:0]  pilot_z_i,
+  input  logic [11:0]  pilot_z_q,
+  input  logic [10:0]  process_noise_h,
+  input  logic [8:0]   process_noise_d,
+
+  output logic         doppler_strobe,
+  output logic [15:0]  doppler_h_i,
+  output logic [15:0]  doppler_h_q,
+  output logic [15:0]  doppler_d_i,
+  output logic [15:0]  doppler_d_q,
+  output logic [14:0]  doppler_r,
+
+  output logic [2:0]   access_enable,
+  output logic [2:0]   access_write,
+  output logic [8:0]   access_address_0,
+  output logic [8:0]   access_address_1,
+  output logic [8:0]   access_address_2,
+  output logic [2:0]   write_load,
+  output logic [127:0] write_data,
+  input  logic [63:0]  state_data_0,
+  input  logic [63:0]  state_data_1,
+  input  logic [63:0]  state_data_2,
+  input  logic [63:0]  covariance_data_0,
+  input  logic [63:0]  covariance_data_1,
+  input  logic [63:0]  covariance_data_2,
+
+  output logic         grid_valid,
+  output logic [10:0]  grid_position,
+  output logic         grid_branch,
+  output logic         grid_first,
+  output logic         grid_last,
+  output logic [15:0]  grid_h_i,
+  output logic [15:0]  grid_h_q,
+  output logic [15:0]  grid_d_i,
+  output logic [15:0]  grid_d_q,
+  output logic         core_idle
+);
+
+  localparam logic signed [15:0] P_INIT       = 16'sd1024;
+  localparam logic signed [15:0] P_INIT_SLOPE = 16'sd64;
+  localparam logic signed [15:0] R_INIT       = 16'sd256;
+  localparam logic signed [19:0] R_MIN        = 20'sd16;
+  localparam logic [10:0] LAST_ISSUE_2K = 11'd566;
+  localparam logic [10:0] LAST_ISSUE_4K = 11'd1134;
+
+  // sat(x, 16) from the bits above the sign
+  function automatic logic signed [15:0] saturate(input logic signed [20:0] x);
+    if (!x[20] && (|x[19:15])) begin
+      return 16'sd32767;
+    end else if (x[20] && !(&x[19:15])) begin
+      return -16'sd32768;
+    end
+    return x[15:0];
+  endfunction
+
+  function automatic logic signed [15:0] saturate_wide(input logic signed [34:0] x);
+    if (!x[34] && (|x[33:15])) begin
+      return 16'sd32767;
+    end else if (x[34] && !(&x[33:15])) begin
+      return -16'sd32768;
+    end
+    return x[15:0];
+  endfunction
+
+  // v = min(shifted, 131071)
+  function automatic logic [16:0] power_limit(input logic [22:0] shifted);
+    return (|shifted[22:17]) ? 17'h1ffff : shifted[16:0];
+  endfunction
+
+  function automatic logic signed [15:0] clamp_low(input logic signed [15:0] x);
+    return x[15] ? 16'sd0 : x;
+  endfunction
+
+  // rnd(x, 14) of a product
+  function automatic logic signed [19:0] round14(input logic signed [33:0] x);
+    return 20'((x + (x[33] ? 34'sd8191 : 34'sd8192)) >>> 14);
+  endfunction
+
+  // rnd(x, shift + 1), shifting first and rounding from the remainder
+  function automatic logic signed [15:0] round_gain(input logic signed [33:0] x, input logic [3:0] shift);
+    logic signed [33:0] truncated;
+    logic [33:0]        mask;
+    logic               remainder;
+    logic signed [34:0] rounded;
+    truncated = x >>> shift;
+    mask      = (34'd1 << shift) - 34'd1;
+    remainder = |(x & mask);
+    rounded   = (35'(truncated) + ((x[33] && !remainder) ? 35'sd0 : 35'sd1)) >>> 1;
+    return saturate_wide(rounded);
+  endfunction
+
+  // read issue, three cycles before the predict stage
+  logic        issue_valid;
+  logic        issue_pilot;
+  logic [10:0] issue_position;
+  logic [1:0]  issue_group;
+  logic [8:0]  issue_address;
+  logic        issue_second;
+  logic        issue_ahead;
+  logic [1:0]  ahead_group;
+  logic [8:0]  ahead_row;
+
+  assign ahead_group  = (early_group == 2'd0) ? 2'd2 : early_group - 2'd1;
+  assign ahead_row    = early_row + ((early_group == 2'd0) ? 9'd0 : 9'd1);
+  assign issue_second = early_valid && early_first;
+  assign issue_ahead  = early_valid && (early_phase == 2'd2)
+                     && (early_position <= (early_mode_4k ? LAST_ISSUE_4K : LAST_ISSUE_2K));
+
+  always_comb begin
+    issue_valid    = 1'b0;
+    issue_position = 11'd0;
+    issue_group    = 2'd0;
+    issue_address  = 9'd0;
+    if (start_read) begin
+      issue_valid   = 1'b1;
+      issue_address = {start_address_high, 8'd0};
+    end else if (issue_second) begin
+      issue_valid    = 1'b1;
+      issue_position = 11'd1;
+      issue_group    = 2'd1;
+      issue_address  = {early_branch, 8'd0};
+    end else if (issue_ahead) begin
+      issue_valid    = 1'b1;
+      issue_position = early_position + 11'd2;
+      issue_group    = ahead_group;
+      issue_address  = {ahead_row[8] | early_branch, ahead_row[7:0]};
+    end
+  end
+
+  // The symbol of a burst is registered with its first carrier, one cycle
+  // after the start read, so entry 0 takes its pilot flag at the capture stage.
+  assign issue_pilot = (issue_position[1:0] == early_symbol) && !start_read;
+
+  // entry tokens, one stage per cycle; the address is dropped after the last write command
+  typedef struct packed {
+    logic        pilot;
+    logic [1:0]  group;
+    logic [10:0] position;
+    logic [8:0]  address;
+  } token_t;
+
+  typedef struct packed {
+    logic        pilot;
+    logic [1:0]  group;
+    logic [10:0] position;
+  } late_token_t;
+
+  logic   read_valid;
+  logic   capture_valid;
+  logic   predict_valid;
+  logic   stage1_valid;
+  logic   stage2_valid;
+  logic   stage3_valid;
+  logic   stage4_valid;
+  logic   stage5_valid;
+  logic   start_pending;
+  logic   stage1_live;
+  token_t token_read;
+  token_t token_capture;
+  token_t token_predict;
+  token_t token_stage1;
+  late_token_t token_stage2;
+  late_token_t token_stage3;
+  late_token_t token_stage4;
+  late_token_t token_stage5;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_valid    <= 1'b0;
+      capture_valid <= 1'b0;
+      predict_valid <= 1'b0;
+      stage1_valid  <= 1'b0;
+      stage2_valid  <= 1'b0;
+      stage3_valid  <= 1'b0;
+      stage4_valid  <= 1'b0;
+      stage5_valid  <= 1'b0;
+      start_pending <= 1'b0;
+    end else begin
+      read_valid    <= issue_valid;
+      capture_valid <= read_valid;
+      predict_valid <= capture_valid;
+      stage1_valid  <= predict_valid;
+      stage2_valid  <= stage1_live;
+      stage3_valid  <= stage2_valid;
+      stage4_valid  <= stage3_valid;
+      stage5_valid  <= stage4_valid;
+      start_pending <= start_read;
+    end
+  end
+
+  // the issue comes from the pins for entry 0, so no flop can gate this stage
+  always_ff @(posedge clock) begin
+    if (issue_valid) begin
+      token_read <= '{pilot: issue_pilot, group: issue_group, position: issue_position, address: issue_address};
+    end
+  end
+
+  logic capture_clock;
+  logic predict_token_clock;
+  logic stage1_clock;
+  logic stage2_clock;
+  logic stage3_clock;
+  logic stage4_clock;
+  logic stage5_clock;
+
+  sce_clock_gate u_capture_token_gate (
+    .clock       (clock),
+    .enable      (read_valid),
+    .test_enable (test_enable),
+    .gated_clock (capture_clock)
+  );
+
+  sce_clock_gate u_predict_token_gate (
+    .clock       (clock),
+    .enable      (capture_valid),
+    .test_enable (test_enable),
+    .gated_clock (predict_token_clock)
+  );
+
+  sce_clock_gate u_stage1_gate (
+    .clock       (clock),
+    .enable      (predict_valid),
+    .test_enable (test_enable),
+    .gated_clock (stage1_clock)
+  );
+
+  sce_clock_gate u_stage2_gate (
+    .clock       (clock),
+    .enable      (stage1_valid),
+    .test_enable (test_enable),
+    .gated_clock (stage2_clock)
+  );
+
+  sce_clock_gate u_stage3_gate (
+    .clock       (clock),
+    .enable      (stage2_valid),
+    .test_enable (test_enable),
+    .gated_clock (stage3_clock)
+  );
+
+  sce_clock_gate u_stage4_gate (
+    .clock       (clock),
+    .enable      (stage3_valid),
+    .test_enable (test_enable),
+    .gated_clock (stage4_clock)
+  );
+
+  sce_clock_gate u_stage5_gate (
+    .clock       (clock),
+    .enable      (stage4_valid),
+    .test_enable (test_enable),
+    .gated_clock (stage5_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    token_capture <= token_read;
+    if (start_pending) begin
+      token_capture.pilot <= early_symbol == 2'd0;
+    end
+  end
+
+  always_ff @(posedge predict_token_clock) begin
+    token_predict <= token_capture;
+  end
+
+  always_ff @(posedge stage1_clock) begin
+    token_stage1 <= token_predict;
+  end
+
+  always_ff @(posedge stage2_clock) begin
+    token_stage2 <= '{pilot: token_stage1.pilot, group: token_stage1.group, position: token_stage1.position};
+  end
+
+  always_ff @(posedge stage3_clock) begin
+    token_stage3 <= token_stage2;
+  end
+
+  always_ff @(posedge stage4_clock) begin
+    token_stage4 <= token_stage3;
+  end
+
+  always_ff @(posedge stage5_clock) begin
+    token_stage5 <= token_stage4;
+  end
+
+  // a truncated burst cancels the entries read ahead of its end
+  assign stage1_live = stage1_valid && !(input_ended && token_stage1.position > input_last_position);
+
+  // highest position written since the restart, per branch
+  logic        written_0;
+  logic        written_1;
+  logic [10:0] highest_0;
+  logic [10:0] highest_1;
+  logic        written;
+  logic [10:0] highest;
+  logic        capture_initial;
+  logic [2:0]  initial_group;
+
+  assign written         = early_branch ? written_1 : written_0;
+  assign highest         = early_branch ? highest_1 : highest_0;
+  assign capture_initial = !written || (token_capture.position > highest);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      written_0 <= 1'b0;
+      written_1 <= 1'b0;
+    end else if (early_restart) begin
+      written_0 <= 1'b0;
+      written_1 <= 1'b0;
+    end else if (stage5_valid && !early_branch) begin
+      written_0 <= 1'b1;
+    end else if (stage5_valid && early_branch) begin
+      written_1 <= 1'b1;
+    end
+  end
+
+  // a later burst of the branch may end below the highest position
+  logic output_clock;
+
+  sce_clock_gate u_output_gate (
+    .clock       (clock),
+    .enable      (stage5_valid),
+    .test_enable (test_enable),
+    .gated_clock (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    if (!early_branch && (!written_0 || token_stage5.position > highest_0)) begin
+      highest_0 <= token_stage5.position;
+    end
+    if (early_branch && (!written_1 || token_stage5.position > highest_1)) begin
+      highest_1 <= token_stage5.position;
+    end
+  end
+
+  // the flag stays with the group's captured entry until its next read
+  always_ff @(posedge predict_token_clock) begin
+    for (int g = 0; g < 3; g++) begin
+      if (token_capture.group == 2'(g)) begin
+        initial_group[g] <= capture_initial;
+      end
+    end
+  end
+
+  // captured entry of a group, or the initial state; the field r holds U in
+  // bit 15 and R below it
+  typedef struct packed {
+    logic signed [15:0] r;
+    logic signed [15:0] p11;
+    logic signed [15:0] p01;
+    logic signed [15:0] p00;
+    logic signed [15:0] d_q;
+    logic signed [15:0] d_i;
+    logic signed [15:0] h_q;
+    logic signed [15:0] h_i;
+  } entry_t;
+
+  localparam entry_t INITIAL = '{r: R_INIT, p11: P_INIT_SLOPE, p01: 16'sd0, p00: P_INIT,
+                                 d_q: 16'sd0, d_i: 16'sd0, h_q: 16'sd0, h_i: 16'sd0};
+
+  typedef struct packed {
+    logic signed [15:0] d_q;
+    logic signed [15:0] d_i;
+    logic signed [15:0] h_q;
+    logic signed [15:0] h_i;
+  } state_t;
+
+  localparam state_t INITIAL_STATE = '{d_q: 16'sd0, d_i: 16'sd0, h_q: 16'sd0, h_i: 16'sd0};
+
+  entry_t stored;
+  state_t late_stored;
+
+  always_comb begin
+    case (token_predict.group)
+      2'd1:    stored = initial_group[1] ? INITIAL : entry_t'({covariance_data_1, state_data_1});
+      2'd2:    stored = initial_group[2] ? INITIAL : entry_t'({covariance_data_2, state_data_2});
+      default: stored = initial_group[0] ? INITIAL : entry_t'({covariance_data_0, state_data_0});
+    endcase
+  end
+
+  // entries without a pilot leave with their prediction, formed again from the capture
+  always_comb begin
+    case (token_stage5.group)
+      2'd1:    late_stored = initial_group[1] ? INITIAL_STATE : state_t'(state_data_1);
+      2'd2:    late_stored = initial_group[2] ? INITIAL_STATE : state_t'(state_data_2);
+      default: late_stored = initial_group[0] ? INITIAL_STATE : state_t'(state_data_0);
+    endcase
+  end
+
+  // prediction
+  logic signed [19:0] p00_sum;
+  logic signed [16:0] p01_sum;
+  logic signed [16:0] p11_sum;
+  entry_t             predicted;
+  logic signed [16:0] gain_sum;
+  logic [15:0]        gain_denominator;
+
+  assign p00_sum = 20'(stored.p00) + 20'(stored.p01) + 20'(stored.p01) + 20'(stored.p11)
+                 + 20'(signed'({1'b0, process_noise_h}));
+  assign p01_sum = 17'(stored.p01) + 17'(stored.p11);
+  assign p11_sum = 17'(stored.p11) + 17'(signed'({1'b0, process_noise_d}));
+
+  assign predicted.h_i = saturate(21'(stored.h_i) + 21'(stored.d_i));
+  assign predicted.h_q = saturate(21'(stored.h_q) + 21'(stored.d_q));
+  assign predicted.d_i = stored.d_i;
+  assign predicted.d_q = stored.d_q;
+  assign predicted.p00 = clamp_low(saturate(21'(p00_sum)));
+  assign predicted.p01 = saturate(21'(p01_sum));
+  assign predicted.p11 = clamp_low(saturate(21'(p11_sum)));
+  assign predicted.r   = stored.r;
+
+  // S = max(1, P00p + R). The sum with R is formed beside the one for P00p
+  // and chosen by P00p's clamp, so that no carry chain follows another. It
+  // is only used where P00p is unclamped, so 17 bits hold it.
+  logic signed [15:0] noise_read;
+  logic signed [16:0] gain_full;
+
+  assign noise_read = signed'({1'b0, stored.r[14:0]});
+  assign gain_full  = 17'(stored.p00) + 17'(stored.p01) + 17'(stored.p01) + 17'(stored.p11)
+                    + 17'(signed'({1'b0, process_noise_h})) + 17'(noise_read);
+
+  always_comb begin
+    if (p00_sum[19]) begin
+      gain_sum = 17'(noise_read);
+    end else if (|p00_sum[18:15]) begin
+      gain_sum = 17'sd32767 + 17'(noise_read);
+    end else begin
+      gain_sum = gain_full;
+    end
+  end
+
+  assign gain_denominator = (gain_sum < 17'sd1) ? 16'd1 : gain_sum[15:0];
+
+  entry_t predict_entry;
+  logic   predict_clock;
+
+  sce_clock_gate u_predict_gate (
+    .clock       (clock),
+    .enable      (predict_valid),
+    .test_enable (test_enable),
+    .gated_clock (predict_clock)
+  );
+
+  always_ff @(posedge predict_clock) begin
+    predict_entry <= predicted;
+  end
+
+  // pilot stage flags, one per cycle from the predict stage on
+  logic       stage0_pilot;
+  logic [8:1] pilot_stage;
+  logic       pilot_live;
+
+  assign stage0_pilot = predict_valid && token_predict.pilot;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pilot_stage <= '0;
+      pilot_live  <= 1'b0;
+    end else begin
+      pilot_stage <= {pilot_stage[7:1], stage0_pilot};
+      if (pilot_stage[1]) begin
+        pilot_live <= stage1_live;
+      end
+    end
+  end
+
+  // clock enables of the pilot path, each a flop set one cycle ahead
+  logic gain_load;
+  logic pilot_load;
+  logic m01_a_load;
+  logic m01_b_load;
+  logic m2_a_load;
+  logic m2_b_load;
+  logic m3_b_load;
+  logic m01_product_load;
+  logic m2_product_load;
+  logic m3_product_load;
+  logic power_load;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      gain_load        <= 1'b0;
+      pilot_load       <= 1'b0;
+      m01_a_load       <= 1'b0;
+      m01_b_load       <= 1'b0;
+      m2_a_load        <= 1'b0;
+      m2_b_load        <= 1'b0;
+      m3_b_load        <= 1'b0;
+      m01_product_load <= 1'b0;
+      m2_product_load  <= 1'b0;
+      m3_product_load  <= 1'b0;
+      power_load       <= 1'b0;
+    end else begin
+      gain_load        <= capture_valid && token_capture.pilot;
+      pilot_load       <= stage0_pilot || pilot_stage[4] || pilot_stage[5] || pilot_stage[6];
+      m01_a_load       <= stage0_pilot || pilot_stage[2] || pilot_stage[3];
+      m01_b_load       <= stage0_pilot || pilot_stage[2];
+      m2_a_load        <= pilot_stage[2];
+      m2_b_load        <= pilot_stage[2] || pilot_stage[3];
+      m3_b_load        <= pilot_stage[2] || pilot_stage[3] || pilot_stage[4];
+      m01_product_load <= pilot_stage[1] || pilot_stage[3] || pilot_stage[4];
+      m2_product_load  <= pilot_stage[3] || pilot_stage[4];
+      m3_product_load  <= pilot_stage[3] || pilot_stage[4] || pilot_stage[5];
+      power_load       <= pilot_stage[5];
+    end
+  end
+
+  // S register, pilots only
+  logic        gain_clock;
+  logic [15:0] gain_s;
+
+  sce_clock_gate u_gain_gate (
+    .clock       (clock),
+    .enable      (gain_load),
+    .test_enable (test_enable),
+    .gated_clock (gain_clock)
+  );
+
+  always_ff @(posedge gain_clock) begin
+    gain_s <= gain_denominator;
+  end
+
+  // recip[idx(S)] and floor(log2 S)
+  localparam logic [255:0][15:0] RECIP = sce_math_pkg::recip_table();
+
+  logic [3:0]  gain_exponent;
+  logic [7:0]  gain_index;
+  logic [15:0] gain_reciprocal;
+
+  always_comb begin
+    gain_exponent = 4'd0;
+    for (int b = 0; b < 16; b++) begin
+      if (gain_s[b]) begin
+        gain_exponent = 4'(b);
+      end
+    end
+  end
+
+  // the eight bits below the leading one
+  assign gain_index      = 8'(16'(gain_s << (4'd15 - gain_exponent)) >> 7);
+  assign gain_reciprocal = RECIP[gain_index];
+
+  // pilot entry: the prediction at stage 1, then H' and D' at 5, P11' and P00' at 6, P01' and R' at 7
+  logic               pilot_clock;
+  logic [1:0]         pilot_group;
+  logic [8:0]         pilot_address;
+  logic [3:0]         pilot_exponent;
+  logic signed [15:0] pilot_h_i;
+  logic signed [15:0] pilot_h_q;
+  logic signed [15:0] pilot_d_i;
+  logic signed [15:0] pilot_d_q;
+  logic signed [15:0] pilot_p00;
+  logic signed [15:0] pilot_p01;
+  logic signed [15:0] pilot_p11;
+  logic signed [15:0] pilot_r;
+  logic signed [15:0] pilot_p00_updated;
+  logic signed [15:0] updated_h_i;
+  logic signed [15:0] updated_h_q;
+  logic signed [15:0] updated_d_i;
+  logic signed [15:0] updated_d_q;
+  logic signed [15:0] updated_p00;
+  logic signed [15:0] updated_p01;
+  logic signed [15:0] updated_p11;
+  logic signed [15:0] updated_r;
+
+  sce_clock_gate u_pilot_gate (
+    .clock       (clock),
+    .enable      (pilot_load),
+    .test_enable (test_enable),
+    .gated_clock (pilot_clock)
+  );
+
+  always_ff @(posedge pilot_clock) begin
+    if (pilot_stage[1]) begin
+      pilot_group    <= token_stage1.group;
+      pilot_address  <= token_stage1.address;
+      pilot_exponent <= gain_exponent;
+      pilot_h_i      <= predict_entry.h_i;
+      pilot_h_q      <= predict_entry.h_q;
+      pilot_d_i      <= predict_entry.d_i;
+      pilot_d_q      <= predict_entry.d_q;
+      pilot_p00      <= predict_entry.p00;
+      pilot_p01      <= predict_entry.p01;
+      pilot_p11      <= predict_entry.p11;
+      pilot_r        <= predict_entry.r;
+    end
+    if (pilot_stage[5]) begin
+      pilot_h_i <= updated_h_i;
+      pilot_h_q <= updated_h_q;
+      pilot_d_i <= updated_d_i;
+      pilot_d_q <= updated_d_q;
+    end
+    if (pilot_stage[6]) begin
+      pilot_p11         <= updated_p11;
+      pilot_p00_updated <= updated_p00;
+    end
+    if (pilot_stage[7]) begin
+      pilot_p01 <= updated_p01;
+      pilot_r   <= updated_r;
+    end
+  end
+
+  // four shared multipliers: the gain at stage 2, H' and D' at 4, e^2, P11' and P00' at 5, P01' at 6
+  logic signed [16:0] m0_a;
+  logic signed [16:0] m0_b;
+  logic signed [16:0] m1_a;
+  logic signed [16:0] m1_b;
+  logic signed [15:0] m2_a;
+  logic signed [16:0] m2_b;
+  logic signed [15:0] m3_a;
+  logic signed [16:0] m3_b;
+  logic signed [33:0] m0_product;
+  logic signed [33:0] m1_product;
+  logic signed [32:0] m2_product;
+  logic signed [32:0] m3_product;
+  logic signed [15:0] gain_k0;
+  logic signed [15:0] gain_k1;
+  logic signed [16:0] error_i;
+  logic signed [16:0] error_q;
+
+  assign gain_k0 = round_gain(m0_product, pilot_exponent);
+  assign gain_k1 = round_gain(m1_product, pilot_exponent);
+  assign error_i = 17'(signed'({pilot_z_i, 4'd0})) - 17'(pilot_h_i);
+  assign error_q = 17'(signed'({pilot_z_q, 4'd0})) - 17'(pilot_h_q);
+
+  logic m01_a_clock;
+  logic m01_b_clock;
+  logic m2_a_clock;
+  logic m2_b_clock;
+  logic m3_b_clock;
+  logic m01_product_clock;
+  logic m2_product_clock;
+  logic m3_product_clock;
+
+  sce_clock_gate u_m01_a_gate (
+    .clock       (clock),
+    .enable      (m01_a_load),
+    .test_enable (test_enable),
+    .gated_clock (m01_a_clock)
+  );
+
+  sce_clock_gate u_m01_b_gate (
+    .clock       (clock),
+    .enable      (m01_b_load),
+    .test_enable (test_enable),
+    .gated_clock (m01_b_clock)
+  );
+
+  sce_clock_gate u_m2_a_gate (
+    .clock       (clock),
+    .enable      (m2_a_load),
+    .test_enable (test_enable),
+    .gated_clock (m2_a_clock)
+  );
+
+  sce_clock_gate u_m2_b_gate (
+    .clock       (clock),
+    .enable      (m2_b_load),
+    .test_enable (test_enable),
+    .gated_clock (m2_b_clock)
+  );
+
+  sce_clock_gate u_m3_b_gate (
+    .clock       (clock),
+    .enable      (m3_b_load),
+    .test_enable (test_enable),
+    .gated_clock (m3_b_clock)
+  );
+
+  sce_clock_gate u_m01_product_gate (
+    .clock       (clock),
+    .enable      (m01_product_load),
+    .test_enable (test_enable),
+    .gated_clock (m01_product_clock)
+  );
+
+  sce_clock_gate u_m2_product_gate (
+    .clock       (clock),
+    .enable      (m2_product_load),
+    .test_enable (test_enable),
+    .gated_clock (m2_product_clock)
+  );
+
+  sce_clock_gate u_m3_product_gate (
+    .clock       (clock),
+    .enable      (m3_product_load),
+    .test_enable (test_enable),
+    .gated_clock (m3_product_clock)
+  );
+
+  // operands
+  always_ff @(posedge m01_a_clock) begin
+    if (pilot_stage[1]) begin
+      m0_a <= 17'(predict_entry.p00);
+      m1_a <= 17'(predict_entry.p01);
+    end else if (pilot_stage[3]) begin
+      m0_a <= 17'(gain_k0);
+      m1_a <= 17'(gain_k0);
+    end else begin
+      m0_a <= m0_b;
+      m1_a <= m1_b;
+    end
+  end
+
+  always_ff @(posedge m01_b_clock) begin
+    if (pilot_stage[1]) begin
+      m0_b <= 17'(signed'({1'b0, gain_reciprocal}));
+      m1_b <= 17'(signed'({1'b0, gain_reciprocal}));
+    end else begin
+      m0_b <= error_i;
+      m1_b <= error_q;
+    end
+  end
+
+  always_ff @(posedge m2_a_clock) begin
+    m2_a <= gain_k1;
+  end
+
+  always_ff @(posedge m2_b_clock) begin
+    if (pilot_stage[3]) begin
+      m2_b <= error_i;
+    end else begin
+      m2_b <= 17'(pilot_p01);
+    end
+  end
+
+  always_ff @(posedge m2_b_clock) begin
+    if (pilot_stage[3]) begin
+      m3_a <= gain_k1;
+    end else begin
+      m3_a <= m0_a[15:0];
+    end
+  end
+
+  always_ff @(posedge m3_b_clock) begin
+    if (pilot_stage[3]) begin
+      m3_b <= error_q;
+    end else if (pilot_stage[4]) begin
+      m3_b <= 17'(pilot_p00);
+    end else begin
+      m3_b <= 17'(pilot_p01);
+    end
+  end
+
+  // products, straight into registers
+  always_ff @(posedge m01_product_clock) begin
+    m0_product <= m0_a * m0_b;
+    m1_product <= m1_a * m1_b;
+  end
+
+  always_ff @(posedge m2_product_clock) begin
+    m2_product <= m2_a * m2_b;
+  end
+
+  always_ff @(posedge m3_product_clock) begin
+    m3_product <= m3_a * m3_b;
+  end
+
+  // stage 5: H' and D'
+  assign updated_h_i = saturate(21'(pilot_h_i) + 21'(round14(m0_product)));
+  assign updated_h_q = saturate(21'(pilot_h_q) + 21'(round14(m1_product)));
+  assign updated_d_i = saturate(21'(pilot_d_i) + 21'(round14(34'(m2_product))));
+  assign updated_d_q = saturate(21'(pilot_d_q) + 21'(round14(34'(m3_product))));
+
+  // stage 6: v, P11' and P00'
+  logic               power_clock;
+  logic [16:0]        power_next;
+  logic [16:0]        innovation_power;
+
+  assign power_next  = power_limit(23'((35'(m0_product) + 35'(m1_product)) >> 12));
+  assign updated_p11 = clamp_low(saturate(21'(pilot_p11) - 21'(round14(34'(m2_product)))));
+  assign updated_p00 = clamp_low(saturate(21'(pilot_p00) - 21'(round14(34'(m3_product)))));
+
+  sce_clock_gate u_power_gate (
+    .clock       (clock),
+    .enable      (power_load),
+    .test_enable (test_enable),
+    .gated_clock (power_clock)
+  );
+
+  always_ff @(posedge power_clock) begin
+    innovation_power <= power_next;
+  end
+
+  // stage 7: P01', R' = min(max(R + rnd(v - P00p - R, 4), R_MIN), 32767) and U' = 1
+  logic signed [18:0] noise_error;
+  logic signed [18:0] noise_step;
+  logic signed [19:0] noise_sum;
+
+  logic signed [15:0] pilot_noise;
+  logic [14:0]        noise_limited;
+
+  assign pilot_noise   = signed'({1'b0, pilot_r[14:0]});
+  assign updated_p01   = saturate(21'(pilot_p01) - 21'(round14(34'(m3_product))));
+  assign noise_error   = 19'(signed'({2'b00, innovation_power})) - 19'(pilot_p00) - 19'(pilot_noise);
+  assign noise_step    = (noise_error + (noise_error[18] ? 19'sd7 : 19'sd8)) >>> 4;
+  assign noise_sum     = 20'(pilot_noise) + 20'(noise_step);
+  assign noise_limited = (noise_sum < R_MIN) ? 15'(R_MIN) : (noise_sum > 20'sd32767) ? 15'h7fff : noise_sum[14:0];
+  assign updated_r     = signed'({1'b1, noise_limited});
+
+  // grid stream
+  logic signed [15:0] late_h_i;
+  logic signed [15:0] late_h_q;
+
+  assign late_h_i = saturate(21'(late_stored.h_i) + 21'(late_stored.d_i));
+  assign late_h_q = saturate(21'(late_stored.h_q) + 21'(late_stored.d_q));
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      grid_valid <= 1'b0;
+    end else begin
+      grid_valid <= stage5_valid;
+    end
+  end
+
+  always_ff @(posedge output_clock) begin
+    grid_position <= token_stage5.position;
+    grid_branch   <= early_branch;
+    grid_first    <= token_stage5.position == 11'd0;
+    grid_last     <= input_ended && (token_stage5.position == input_last_position);
+    if (token_stage5.pilot) begin
+      grid_h_i <= updated_h_i;
+      grid_h_q <= updated_h_q;
+      grid_d_i <= updated_d_i;
+      grid_d_q <= updated_d_q;
+    end else begin
+      grid_h_i <= late_h_i;
+      grid_h_q <= late_h_q;
+      grid_d_i <= late_stored.d_i;
+      grid_d_q <= late_stored.d_q;
+    end
+  end
+
+  // doppler terms of a pilot that exists and was updated before
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      doppler_strobe <= 1'b0;
+    end else begin
+      doppler_strobe <= pilot_stage[2] && pilot_live && pilot_r[15];
+    end
+  end
+
+  assign doppler_h_i    = pilot_h_i;
+  assign doppler_h_q    = pilot_h_q;
+  assign doppler_d_i    = pilot_d_i;
+  assign doppler_d_q    = pilot_d_q;
+  assign doppler_r      = pilot_r[14:0];
+
+  // memory commands: reads three cycles before the predict stage, writes
+  // at stage 2 without a pilot and at stage 9 with one
+  logic       plain_write;
+  logic       pilot_write;
+
+  assign plain_write = stage1_live && !token_stage1.pilot;
+  assign pilot_write = pilot_stage[8] && pilot_live;
+
+  always_comb begin
+    access_enable    = 3'b000;
+    access_write     = 3'b000;
+    access_address_0 = 9'd0;
+    access_address_1 = 9'd0;
+    access_address_2 = 9'd0;
+    for (int g = 0; g < 3; g++) begin
+      if (issue_valid && issue_group == 2'(g)) begin
+        access_enable[g] = 1'b1;
+      end
+      if (plain_write && token_stage1.group == 2'(g)) begin
+        access_enable[g] = 1'b1;
+        access_write[g]  = 1'b1;
+      end
+      if (pilot_write && pilot_group == 2'(g)) begin
+        access_enable[g] = 1'b1;
+        access_write[g]  = 1'b1;
+      end
+    end
+    if (access_write[0]) begin
+      access_address_0 = plain_write ? token_stage1.address : pilot_address;
+    end else begin
+      access_address_0 = issue_address;
+    end
+    if (access_write[1]) begin
+      access_address_1 = plain_write ? token_stage1.address : pilot_address;
+    end else begin
+      access_address_1 = issue_address;
+    end
+    if (access_write[2]) begin
+      access_address_2 = plain_write ? token_stage1.address : pilot_address;
+    end else begin
+      access_address_2 = issue_address;
+    end
+  end
+
+  // write data loads in the cycle before each write
+  logic write_from_pilot;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      write_load       <= 3'b000;
+      write_from_pilot <= 1'b0;
+    end else begin
+      write_from_pilot <= pilot_stage[7];
+      for (int g = 0; g < 3; g++) begin
+        write_load[g] <= (predict_valid && !token_predict.pilot && token_predict.group == 2'(g))
+                      || (pilot_stage[7] && pilot_live && pilot_group == 2'(g));
+      end
+    end
+  end
+
+  always_comb begin
+    if (write_from_pilot) begin
+      write_data = {pilot_r, pilot_p11, pilot_p01, pilot_p00_updated,
+                    pilot_d_q, pilot_d_i, pilot_h_q, pilot_h_i};
+    end else begin
+      write_data = predict_entry;
+    end
+  end
+
+  // idle for the memory test: nothing can start and nothing is in flight
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      core_idle <= 1'b0;
+    end else begin
+      core_idle <= !fft_ready && !input_active && !issue_valid && !read_valid && !capture_valid
+                && !predict_valid && !stage1_valid && !stage2_valid && !stage3_valid
+                && !stage4_valid && !stage5_valid && (pilot_stage == '0) && !stage0_pilot;
+    end
+  end
+
+endmodule

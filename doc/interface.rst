@@ -344,7 +344,10 @@ Registers are 32 bits wide at word addresses. Fields not listed read as zero.
 
 CTRL and DS_THRESHOLD form the configuration word. STATUS and BURSTS are the
 latest status snapshot from the core. MULTI_TAP_Bb is the mode of the last
-burst of branch b (1 for multi-tap), and the counts wrap. The IRQ_STATUS bits
+burst of branch b (1 for multi-tap), READY is ``fft_ready`` and BIST_ACTIVE is
+high while the macros are on the BIST port. ACCEPTED counts every accepted
+burst, truncated ones too, and REFUSED counts every first carrier that was not
+accepted, including those offered while ``fft_ready`` is low. The counts wrap. The IRQ_STATUS bits
 are set when a snapshot arrives in which the matching count differs from the
 previous snapshot's.
 
@@ -413,6 +416,15 @@ Resets
      - 3 hclk periods (60 ns)
      - as both together. The core starts after the later release, once the configuration has arrived.
 
+Results still in the pipeline when rst_n falls are dropped, and ``eq_valid``
+and ``fft_ready`` are low from the second clk edge after rst_n falls. After
+the release, ``fft_ready`` rises within 50 hclk cycles of the later release,
+and the first burst may start in the first cycle in which it is high. After
+hresetn alone ``fft_ready`` stays high, STATUS and BURSTS read zero until the
+next snapshot arrives, and IRQ_STATUS is zero. Apart from the resets,
+``fft_ready`` falls only for BIST. A configuration write takes effect for
+every burst that starts 80 clk cycles or more after the write has completed.
+
 The bus-facing flip-flops take ``hresetn`` directly, so a transfer in the first
 hclk cycle after its release is served. ``bist_ready`` is low in any reset,
 and falls by the third hclk edge after rst_n falls. Both clocks must run during
@@ -430,7 +442,8 @@ is high.
 
 A BIST command is registered on hclk and applied to the macros at the next hclk
 edge. For a read applied at edge n, the data of the enabled macros, ORed, is
-registered on bist_dout at edge n + 1. So a read presented at edge m returns its
+registered on bist_dout at edge n + 1, and a read with no macro enabled gives
+zero. So a read presented at edge m returns its
 data after edge m + 2. ``bist_dout`` holds its value until the next read.
 
 When ``bist_en`` falls, ``bist_ready`` falls at the next hclk edge, the macros

@@ -442,8 +442,8 @@ is high.
 
 A BIST command is registered on hclk and applied to the macros at the next hclk
 edge. For a read applied at edge n, the data of the enabled macros, ORed, is
-registered on bist_dout at edge n + 1, and a read with no macro enabled gives
-zero. So a read presented at edge m returns its
+registered on bist_dout at edge n + 1. A read with no macro enabled is
+ignored, and bist_dout keeps its value. So a read presented at edge m returns its
 data after edge m + 2. ``bist_dout`` holds its value until the next read.
 
 When ``bist_en`` falls, ``bist_ready`` falls at the next hclk edge, the macros

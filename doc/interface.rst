@@ -446,6 +446,9 @@ registered on bist_dout at edge n + 1. A read with no macro enabled is
 ignored, and bist_dout keeps its value. So a read presented at edge m returns its
 data after edge m + 2. ``bist_dout`` holds its value until the next read.
 
+A ``bist_en`` pulse that ends before ``bist_ready`` rises hands the macros
+back without raising ``bist_ready``, and the core restarts as after BIST.
+
 When ``bist_en`` falls, ``bist_ready`` falls at the next hclk edge, the macros
 return to the core with their clocks stopped, and the core restarts and raises
 ``fft_ready`` again.

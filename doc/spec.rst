@@ -902,3 +902,241 @@ its flip-flops are not scanned.
      - hclk out of reset
      - hclk
      - none
+
+Pipeline and schedule
+---------------------
+
+Cycles are counted from the pins. A carrier driven on the ``fft_`` pins in
+cycle c is captured at the edge that ends cycle c, and a register loaded at the
+edge that ends cycle c + n - 1 holds it in cycle c + n. Its result is on the
+``eq_`` pins in cycle c + 32. The first carrier of a burst is at c0, so carrier
+k is at c(k) = c0 + k.
+
+Carrier path
+~~~~~~~~~~~~
+
+The pilot extractor takes every decision about a burst in the cycle in which
+the deciding carrier is on the pins, so that the tracker can start the burst's
+first memory read at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Work
+   * - c
+     - pins
+     - acceptance of a first carrier, sampling of the configuration word, read command of entry 0
+   * - c + 1
+     - input register
+     - carrier count, grid position and group, PRBS sign, pilot flag, end of burst, read commands of later entries
+   * - c + 2
+     - stream stage 1, z register
+     - z = rsat(3 (1 - 2 w_k) Y, 2, 12) of a pilot, held until the next pilot
+   * - c + 3
+     - carrier stream
+     - Y, pilot flag, first and last flags, branch and the burst's settings, to the stream units
+
+The input register is clocked by ``fft_valid`` from its port. Every later
+data register group is clocked through a clock gate whose enable is a
+flip-flop set in the cycle before the load. Only one-bit flags, counters and
+the memory command registers run on the free clock, the last because the
+command of entry 0 comes from the pins.
+
+Entry path
+~~~~~~~~~~
+
+The tracker runs each entry through a fixed sequence of stages, counted from
+the entry's predict cycle tP. The predict cycle is c0 + 3, c0 + 4 and c0 + 6
+for entries 0, 1 and 2, and c(3p) for every entry p >= 3, so that in steady
+state the entry read ahead of its carrier has its gain ready when the pilot's z
+is. Entries without a pilot use only the rows for the read, the prediction, the
+write and the grid stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - tP - 3
+     - read command into the group's command register
+   * - tP - 2
+     - macro access
+   * - tP - 1
+     - read data at the macro pins, captured at the end of the cycle; initial state decided by p > hw[b]
+   * - tP
+     - group select, initial state, prediction, S = max(1, P00p + R)
+   * - tP + 1
+     - floor(log2 S), idx(S) and recip; write data of an entry without a pilot loaded
+   * - tP + 2
+     - products P00p T and P01p T; write of an entry without a pilot
+   * - tP + 3
+     - K0 and K1 by rsat; e = z16 - Hp; Doppler operands loaded
+   * - tP + 4
+     - products K0 e and K1 e
+   * - tP + 5
+     - H' and D'; products e_i^2, e_q^2, K1 P01p and K0 P00p; an entry without a pilot is predicted again from its captured word
+   * - tP + 6
+     - grid stream; v, P11' and P00'; product K0 P01p
+   * - tP + 7
+     - P01', R' and U'
+   * - tP + 8
+     - write data of a pilot entry loaded
+   * - tP + 9
+     - write of a pilot entry
+
+The tracker has four multipliers, two of 17 by 17 bits and two of 16 by 17
+bits, shared by the stages above. Pilots are at least nine predict cycles
+apart, and a pilot's products span tP + 2 to tP + 6, so no two pilots need a
+multiplier in the same cycle. An entry without a pilot leaves every operand
+register unchanged. Each product goes straight into a register, and its
+rounding and saturation follow in the next stage.
+
+The read command of entry 0 comes from the pins in c0, that of entry 1 from the
+input register holding carrier 0, and that of entry p >= 2 from the input
+register holding carrier 3p - 4, up to p = P - 1. The grid stream presents
+entry p at tP + 6: at c0 + 9, c0 + 10 and c0 + 12 for entries 0 to 2 and at
+c(3p) + 6 for the rest, never later than c(3p) + 9.
+
+The Doppler estimator takes a pilot's operands at tP + 3 when the entry was read
+with U = 1. One multiplier forms z_i^2, z_q^2, z_i a_i and z_q a_q from
+tP + 5 to tP + 8, E takes its term at tP + 9 and C at tP + 10. A symbol start is
+handled at c0 + 2: the index in use changes, E is taken into the comparison and
+both accumulators are cleared. The comparison steps through the thresholds from
+c0 + 3 to c0 + 13, well before the next symbol can start at c0 + 19.
+
+Memory schedule
+~~~~~~~~~~~~~~~
+
+A group sees one read and one write of each of its entries, both banks
+together. The read is at tP - 2. The write is at tP + 2 for an entry without a
+pilot and at tP + 9 for a pilot entry. Consecutive entries p and p + 3 of one
+group have predict cycles 6, 8 and 9 cycles apart for the pairs (0, 3), (1, 4)
+and (2, 5), and 9 cycles apart after that. Counted from tP of entry p, entry p
+uses cycles -2 and 2 or 9, entry p + 3 is read at 4, 6 or 7 and written at 8
+or 15, 10 or 17, or 11 or 18, and entry p + 6 is read at 13 or later. No bank
+therefore gets a read and a write in one cycle. The group command register holds one access per cycle, and
+the write data of only one group is loaded in any cycle, because a pilot's load
+at tP + 8 would meet another entry's load at its tP + 1 only if their predict
+cycles were 7 apart, which the schedule never has.
+
+Bursts do not overlap in the tracker. The last access of a burst is a write at
+most at c(k_last) + 12 (a pilot at entry 0 of a one-carrier burst), and the next
+burst's first read is at c0 + 1 of that burst, at least c(k_last) + 18 because
+of the minimum gap of 16 cycles. A truncated burst has issued the reads of up
+to two positions above p_last before its end is seen. These reads fall in their
+groups' read slots, change no state and end by c(k_last) + 2. Each entry is checked against the end
+of the burst at tP + 1, so the entries above p_last are neither written, output
+nor counted in hw[b], which takes p_last.
+
+First entries of a burst
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Carrier 3p
+     - Read
+     - tP
+     - K and e
+     - Grid
+     - Deadline
+     - Write, no pilot
+     - Write, pilot
+   * - 0
+     - c0
+     - c0 + 1
+     - c0 + 3
+     - c0 + 7
+     - c0 + 9
+     - c0 + 9
+     - c0 + 5
+     - c0 + 12
+   * - 1
+     - c0 + 3
+     - c0 + 2
+     - c0 + 4
+     - c0 + 8
+     - c0 + 10
+     - c0 + 12
+     - c0 + 6
+     - c0 + 13
+   * - 2
+     - c0 + 6
+     - c0 + 4
+     - c0 + 6
+     - c0 + 10
+     - c0 + 12
+     - c0 + 15
+     - c0 + 8
+     - c0 + 15
+   * - 3
+     - c0 + 9
+     - c0 + 7
+     - c0 + 9
+     - c0 + 13
+     - c0 + 15
+     - c0 + 18
+     - c0 + 11
+     - c0 + 18
+   * - 4
+     - c0 + 12
+     - c0 + 10
+     - c0 + 12
+     - c0 + 16
+     - c0 + 18
+     - c0 + 21
+     - c0 + 14
+     - c0 + 21
+
+Entries 0, 1 and 2 sit in different groups, so their reads need no slot
+between them. The read of entry 0 is commanded in the first carrier's own
+cycle, the earliest possible, and its gain is then ready at c0 + 7. Every
+entry, these included, brings K and e to the update multipliers in the same
+cycle tP + 4, so the gain is never the late operand. Entries 0 and 1 are
+presented 9 and 7 cycles after their carriers instead of 6, still within the
+deadline of c(3p) + 9 on which the stream units' schedule rests, so no output
+waits for a gain. With the multi-tap window at TAPS = 4 they do not even limit
+an output of a burst with p_last >= 2, because every carrier that uses them
+also needs entry 2 or 3, whose deadlines are later. In a burst truncated within
+its first six carriers, or in linear mode, they can be the last entries that a
+carrier needs, and their deadlines hold there too.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The chain that limits the latency is that of carrier k = 3p + 2, whose ICI term
+needs u(k + 1). Carrier k + 1 = 3(p + 1) needs grid positions up to p + 3, whose
+pilot carrier arrives 7 cycles after carrier k. At TAPS = 4 the budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Reached in cycle
+   * - look-ahead to position p + 3, 1 + 3 floor(TAPS / 2)
+     - 7
+     - c + 7
+   * - input register, pilot extraction and tracker, to the grid deadline
+     - 9
+     - c + 16
+   * - slope normalization
+     - 6
+     - c + 22
+   * - wait in the interpolator's window store
+     - 3
+     - c + 25
+   * - interpolation
+     - 4
+     - c + 29
+   * - ICI canceller and output register
+     - 3
+     - c + 32
+
+The stream units keep the same stage times at every TAPS and absorb the
+difference in the window store, which holds 3 - floor(TAPS / 2) extra positions.
+In steady state the tracker presents each entry three cycles before its
+deadline, and the slope normalizer takes it at the deadline.

@@ -1629,6 +1629,19 @@ module scorpius_ce_tb;
 
     foreach (macro_known[m, address]) macro_known[m][address] = 1'b0;
     power_on_reset();
+
+    // a bist_en pulse that ends before bist_ready rises hands the macros back
+    next_hclk();
+    bist_en = 1'b1;
+    repeat (2) next_hclk();
+    bist_en = 1'b0;
+    for (int edge_count = 0; edge_count < 300; edge_count++) begin
+      next_hclk();
+      if (bist_ready) fail("bist_ready rose after a bist_en pulse had ended");
+    end
+    wait_ready_rise(2000);
+    if (!fft_ready) finish_run();
+
     load_case("workload");
 
     // bist_en in mid-burst 2, so burst 3 must be refused

@@ -65,7 +65,7 @@ truncated. Carriers that arrive after a burst has ended without a new accepted
 first carrier are ignored. A truncated burst with last carrier k_last behaves
 exactly as if the band had k_last + 1 carriers: its last grid position is
 p_last = floor(k_last / 3), every rule that clamps at the band edge clamps at
-p_last, and positions above p_last are neither read nor written.
+p_last, and positions above p_last are neither written nor used.
 
 Configuration per burst
 ~~~~~~~~~~~~~~~~~~~~~~~

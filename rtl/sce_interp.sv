@@ -93,12 +93,16 @@ module sce_interp #(
   logic [1:0]      phase_now;
   logic            burst_multi_tap;
   logic            multi_tap_now;
-  logic [1:0]      load_phase;
-  logic            load_multi_tap;
+  logic            after_first;
   logic            load_valid;
+  logic            load_bypass;
+  logic            load_multiply;
+  logic            load_phase_one;
+  logic            load_multi_tap;
   logic            product_valid;
   logic            sum_enable;
-  logic            round_enable;
+  logic [3:1]      valid_line;
+  logic [3:1]      bypass_line;
   logic [TAPS-1:0] data_enable;
   logic [TAPS-1:0] coefficient_enable;
   logic [TAPS-1:0] product_enable;
@@ -110,28 +114,38 @@ module sce_interp #(
     if (!reset_n) begin
       next_phase <= 2'd0;
       burst_multi_tap <= 1'b0;
-      load_phase <= 2'd0;
-      load_multi_tap <= 1'b0;
+      after_first <= 1'b0;
       load_valid <= 1'b0;
+      load_bypass <= 1'b0;
+      load_multiply <= 1'b0;
+      load_phase_one <= 1'b0;
+      load_multi_tap <= 1'b0;
       product_valid <= 1'b0;
       sum_enable <= 1'b0;
-      round_enable <= 1'b0;
+      valid_line <= '0;
+      bypass_line <= '0;
     end else begin
       if (line_interp_valid) begin
         next_phase <= (phase_now == 2'd2) ? 2'd0 : phase_now + 2'd1;
         burst_multi_tap <= multi_tap_now;
-        load_phase <= phase_now;
+        load_phase_one <= phase_now == 2'd1;
         load_multi_tap <= multi_tap_now;
       end
+      after_first <= line_interp_valid && line_interp_first;
       load_valid <= line_interp_valid;
-      product_valid <= load_valid;
+      load_bypass <= line_interp_valid && phase_now == 2'd0;
+      load_multiply <= line_interp_valid && phase_now != 2'd0;
+      product_valid <= load_multiply;
       sum_enable <= product_valid;
-      round_enable <= sum_enable;
+      valid_line <= {valid_line[2:1], load_valid};
+      bypass_line <= {bypass_line[2:1], load_bypass};
     end
   end
 
-  // In linear mode the taps other than p and p + 1 take a zero coefficient with the first
-  // carrier and then hold, so their multipliers stay still.
+  // Carriers with phi = 0 take H and s of position p unchanged, from the centre tap's operand
+  // registers, which load with the carrier of phi = 1 one cycle later than its coefficients, or
+  // alone after a last carrier of phi = 0. The multipliers then hold during phi = 0. In linear
+  // mode the taps other than p and p + 1 take a zero coefficient with carrier 1 and then hold.
   for (genvar t = 0; t < TAPS; t++) begin : g_enable
     logic used;
 
@@ -143,8 +157,9 @@ module sce_interp #(
         coefficient_enable[t] <= 1'b0;
         product_enable[t] <= 1'b0;
       end else begin
-        data_enable[t] <= line_interp_valid && phase_now == 2'd0 && used;
-        coefficient_enable[t] <= line_interp_valid && (used || line_interp_first);
+        data_enable[t] <= (line_interp_valid && phase_now == 2'd1 && used) ||
+                          (t == LOW && load_bypass && !line_interp_valid);
+        coefficient_enable[t] <= line_interp_valid && phase_now != 2'd0 && (used || after_first);
         product_enable[t] <= coefficient_enable[t];
       end
     end
@@ -152,45 +167,41 @@ module sce_interp #(
 
   // taps
 
-  wire signed [30:0] product_h_i [TAPS];
-  wire signed [30:0] product_h_q [TAPS];
-  wire signed [30:0] product_s_i [TAPS];
-  wire signed [30:0] product_s_q [TAPS];
+  wire signed [29:0] product_h_i [TAPS];
+  wire signed [29:0] product_h_q [TAPS];
+  wire signed [29:0] product_s_i [TAPS];
+  wire signed [29:0] product_s_q [TAPS];
+  wire        [63:0] centre;
 
+  // every coefficient of phi = 1 and 2 is below 2^14 in magnitude at TAPS = 3 to 6
   for (genvar t = 0; t < TAPS; t++) begin : g_tap
-    localparam logic signed [15:0] MULTI_0 = 16'(coefficient(TAPS, 0, t));
-    localparam logic signed [15:0] MULTI_1 = 16'(coefficient(TAPS, 1, t));
-    localparam logic signed [15:0] MULTI_2 = 16'(coefficient(TAPS, 2, t));
-    localparam logic signed [15:0] LINEAR_0 = (t == LOW) ? 16'(coefficient(2, 0, 0)) :
-                                              (t == LOW + 1) ? 16'(coefficient(2, 0, 1)) : 16'sd0;
-    localparam logic signed [15:0] LINEAR_1 = (t == LOW) ? 16'(coefficient(2, 1, 0)) :
-                                              (t == LOW + 1) ? 16'(coefficient(2, 1, 1)) : 16'sd0;
-    localparam logic signed [15:0] LINEAR_2 = (t == LOW) ? 16'(coefficient(2, 2, 0)) :
-                                              (t == LOW + 1) ? 16'(coefficient(2, 2, 1)) : 16'sd0;
+    localparam logic signed [14:0] MULTI_1 = 15'(coefficient(TAPS, 1, t));
+    localparam logic signed [14:0] MULTI_2 = 15'(coefficient(TAPS, 2, t));
+    localparam logic signed [14:0] LINEAR_1 = (t == LOW) ? 15'(coefficient(2, 1, 0)) :
+                                              (t == LOW + 1) ? 15'(coefficient(2, 1, 1)) : 15'sd0;
+    localparam logic signed [14:0] LINEAR_2 = (t == LOW) ? 15'(coefficient(2, 2, 0)) :
+                                              (t == LOW + 1) ? 15'(coefficient(2, 2, 1)) : 15'sd0;
 
-    logic signed [15:0] coefficient_next;
-    logic signed [15:0] weight;
+    logic signed [14:0] coefficient_next;
+    logic signed [14:0] weight;
     logic signed [15:0] value_h_i;
     logic signed [15:0] value_h_q;
     logic signed [15:0] value_s_i;
     logic signed [15:0] value_s_q;
-    logic signed [30:0] weighted_h_i;
-    logic signed [30:0] weighted_h_q;
-    logic signed [30:0] weighted_s_i;
-    logic signed [30:0] weighted_s_q;
+    logic signed [29:0] weighted_h_i;
+    logic signed [29:0] weighted_h_q;
+    logic signed [29:0] weighted_s_i;
+    logic signed [29:0] weighted_s_q;
     logic               clock_data;
     logic               clock_coefficient;
     logic               clock_product;
 
     always_comb begin
-      case ({load_multi_tap, load_phase})
-        3'b100:  coefficient_next = MULTI_0;
-        3'b101:  coefficient_next = MULTI_1;
-        3'b110:  coefficient_next = MULTI_2;
-        3'b000:  coefficient_next = LINEAR_0;
-        3'b001:  coefficient_next = LINEAR_1;
-        3'b010:  coefficient_next = LINEAR_2;
-        default: coefficient_next = 16'sd0;
+      case ({load_multi_tap, load_phase_one})
+        2'b11:   coefficient_next = MULTI_1;
+        2'b10:   coefficient_next = MULTI_2;
+        2'b01:   coefficient_next = LINEAR_1;
+        default: coefficient_next = LINEAR_2;
       endcase
     end
 
@@ -227,16 +238,20 @@ module sce_interp #(
     );
 
     always_ff @(posedge clock_product) begin
-      weighted_h_i <= 31'(weight * value_h_i);
-      weighted_h_q <= 31'(weight * value_h_q);
-      weighted_s_i <= 31'(weight * value_s_i);
-      weighted_s_q <= 31'(weight * value_s_q);
+      weighted_h_i <= weight * value_h_i;
+      weighted_h_q <= weight * value_h_q;
+      weighted_s_i <= weight * value_s_i;
+      weighted_s_q <= weight * value_s_q;
     end
 
     assign product_h_i[t] = weighted_h_i;
     assign product_h_q[t] = weighted_h_q;
     assign product_s_i[t] = weighted_s_i;
     assign product_s_q[t] = weighted_s_q;
+
+    if (t == LOW) begin : g_centre
+      assign centre = {value_h_i, value_h_q, value_s_i, value_s_q};
+    end
   end
 
   // sums of the tap products
@@ -292,16 +307,23 @@ module sce_interp #(
 
   sce_clock_gate u_gate_round (
     .clock       (clock),
-    .enable      (round_enable),
+    .enable      (valid_line[3]),
     .test_enable (test_enable),
     .gated_clock (clock_round)
   );
 
   always_ff @(posedge clock_round) begin
-    interp_h_i <= round_14(sum_h_i);
-    interp_h_q <= round_14(sum_h_q);
-    interp_s_i <= round_14(sum_s_i);
-    interp_s_q <= round_14(sum_s_q);
+    if (bypass_line[3]) begin
+      interp_h_i <= centre[63:48];
+      interp_h_q <= centre[47:32];
+      interp_s_i <= centre[31:16];
+      interp_s_q <= centre[15:0];
+    end else begin
+      interp_h_i <= round_14(sum_h_i);
+      interp_h_q <= round_14(sum_h_q);
+      interp_s_i <= round_14(sum_s_i);
+      interp_s_q <= round_14(sum_s_q);
+    end
   end
 
 endmodule

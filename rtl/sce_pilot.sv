@@ -251,20 +251,47 @@ module sce_pilot (
   // the counters hold the last carrier until the next accepted burst
   assign input_last_position = in_position;
 
-  // burst counts
+  // burst counts, one cycle after the event so that a flop enables their clock
+  logic count_event;
+  logic count_accepted;
+  logic count_truncated;
+  logic count_refused;
+  logic count_clock;
+
   always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      count_event     <= 1'b0;
+      count_accepted  <= 1'b0;
+      count_truncated <= 1'b0;
+      count_refused   <= 1'b0;
+    end else begin
+      count_event     <= ends || refuse;
+      count_accepted  <= ends;
+      count_truncated <= ends && !at_last_index;
+      count_refused   <= refuse;
+    end
+  end
+
+  sce_clock_gate u_count_gate (
+    .clock       (clock),
+    .enable      (count_event),
+    .test_enable (test_enable),
+    .gated_clock (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge reset_n) begin
     if (!reset_n) begin
       accepted_count  <= 16'd0;
       truncated_count <= 8'd0;
       refused_count   <= 8'd0;
     end else begin
-      if (ends) begin
+      if (count_accepted) begin
         accepted_count <= accepted_count + 16'd1;
       end
-      if (ends && !at_last_index) begin
+      if (count_truncated) begin
         truncated_count <= truncated_count + 8'd1;
       end
-      if (refuse) begin
+      if (count_refused) begin
         refused_count <= refused_count + 8'd1;
       end
     end

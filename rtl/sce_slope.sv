@@ -31,13 +31,15 @@ module sce_slope (
 
   localparam logic [255:0][15:0] RECIP = sce_math_pkg::recip_table();
 
-  // An entry p is consumed at the edge that ends cycle c(3p) + 9. The buffer holds entries that
-  // the tracker presents up to GRID_LEAD cycles before c(3p).
-  localparam int GRID_LEAD = 6;
-  localparam int DEPTH = (9 + GRID_LEAD + 2) / 3;
+  // The tracker presents entry 0 of a burst by cycle c(0) + 9, entry 1 by c(3) + 8 and entry
+  // p >= 2 by c(3p) + 7, each at most two entries ahead of its use.
+  localparam int DEPTH = 2;
 
-  // tick line stages, counted from the cycle in which carrier 3q is on the carrier stream
+  // position line stages, counted from the cycle in which carrier 3q is on the carrier stream
   localparam int STAGES = 11;
+
+  // entry pipeline stages, counted from the cycle in which the operands are loaded
+  localparam int STEPS = 7;
 
   typedef struct packed {
     logic shift;
@@ -93,7 +95,7 @@ module sce_slope (
     end
   end
 
-  // tick line
+  // position line
 
   logic             burst_branch;
   tick_t            line_start;
@@ -101,12 +103,9 @@ module sce_slope (
   tick_t [STAGES:1] line;
   logic             line_busy;
   logic             clock_line;
-  logic             operand_enable;
-  logic             product_enable;
-  logic             second_enable;
-  logic             second_product_enable;
   logic             store_enable_0;
   logic             store_enable_1;
+  logic             load_next;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -127,24 +126,69 @@ module sce_slope (
     .gated_clock (clock_line)
   );
 
-  // the stage enables below are high in the cycles of the loads that they open
   always_ff @(posedge clock_line or negedge reset_n) begin
     if (!reset_n) begin
       line_stage <= '0;
-      operand_enable <= 1'b0;
-      product_enable <= 1'b0;
-      second_enable <= 1'b0;
-      second_product_enable <= 1'b0;
       store_enable_0 <= 1'b0;
       store_enable_1 <= 1'b0;
     end else begin
       line_stage <= line[STAGES-1:1];
-      operand_enable <= line[5].real_entry || line[6].real_entry;
-      product_enable <= line[6].real_entry || line[7].real_entry;
-      second_enable <= line[7].real_entry || line[8].real_entry;
-      second_product_enable <= line[8].real_entry || line[9].real_entry;
       store_enable_0 <= line[7].first_virtual && !burst_branch;
       store_enable_1 <= line[7].first_virtual && burst_branch;
+    end
+  end
+
+  // Entry p >= 2 starts 4 cycles after its tick, entry 1 after 5 and entry 0 after 6, so the
+  // first three entries start two cycles apart and later ones three.
+  assign load_next = (line[3].real_entry && !line[3].first && !line[3].second) ||
+                     (line[4].real_entry && line[4].second) ||
+                     line[5].first;
+
+  // entry line
+
+  logic             load;
+  logic [STEPS:1]   step;
+  logic [4:1]       step_first;
+  logic             entry_busy;
+  logic             clock_entry_line;
+  logic             operand_enable;
+  logic             product_enable;
+  logic             second_enable;
+  logic             second_product_enable;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      load <= 1'b0;
+      operand_enable <= 1'b0;
+      entry_busy <= 1'b0;
+    end else begin
+      load <= load_next;
+      operand_enable <= load_next || load;
+      entry_busy <= load_next || load || step != '0;
+    end
+  end
+
+  sce_clock_gate u_gate_entry_line (
+    .clock       (clock),
+    .enable      (entry_busy),
+    .test_enable (test_enable),
+    .gated_clock (clock_entry_line)
+  );
+
+  // the enables are high in the cycles of the loads that they open
+  always_ff @(posedge clock_entry_line or negedge reset_n) begin
+    if (!reset_n) begin
+      step <= '0;
+      step_first <= '0;
+      product_enable <= 1'b0;
+      second_enable <= 1'b0;
+      second_product_enable <= 1'b0;
+    end else begin
+      step <= {step[STEPS-1:1], load};
+      step_first <= {step_first[3:1], load && line[6].first};
+      product_enable <= load || step[1];
+      second_enable <= step[3] || step[4];
+      second_product_enable <= step[4] || step[5];
     end
   end
 
@@ -156,15 +200,13 @@ module sce_slope (
   logic [DEPTH-1:0] slot_open;
   logic [DEPTH-1:0] write_slot_next;
   logic [DEPTH-1:0] read_slot_next;
-  logic [2:0]       fifo_count;
-  logic [2:0]       fifo_count_next;
-  logic             fifo_read;
+  logic [1:0]       fifo_count;
+  logic [1:0]       fifo_count_next;
   wire  [63:0]      slot_data [DEPTH];
   logic [63:0]      fifo_head;
   logic [63:0]      source;
 
   assign grid_word = {grid_h_i, grid_h_q, grid_d_i, grid_d_q};
-  assign fifo_read = line[6].real_entry;
 
   always_comb begin
     write_slot_next = write_slot;
@@ -172,10 +214,10 @@ module sce_slope (
     if (grid_valid) begin
       write_slot_next = {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
     end
-    if (fifo_read) begin
+    if (load) begin
       read_slot_next = {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
     end
-    fifo_count_next = fifo_count + 3'(grid_valid) - 3'(fifo_read);
+    fifo_count_next = fifo_count + 2'(grid_valid) - 2'(load);
   end
 
   // A slot is open only while it is the write target and free, or read in that cycle.
@@ -184,12 +226,12 @@ module sce_slope (
       write_slot <= DEPTH'(1);
       read_slot <= DEPTH'(1);
       slot_open <= DEPTH'(1);
-      fifo_count <= 3'd0;
+      fifo_count <= 2'd0;
     end else begin
       write_slot <= write_slot_next;
       read_slot <= read_slot_next;
       fifo_count <= fifo_count_next;
-      if (fifo_count_next < 3'(DEPTH) || line[5].real_entry) begin
+      if (fifo_count_next < 2'(DEPTH) || load_next) begin
         slot_open <= write_slot_next;
       end else begin
         slot_open <= '0;
@@ -224,28 +266,26 @@ module sce_slope (
     end
   end
 
-  assign source = (fifo_count == 3'd0) ? grid_word : fifo_head;
+  assign source = (fifo_count == 2'd0) ? grid_word : fifo_head;
 
-  // operands: n and a in the first product cycle, the metric pair and b in the second
+  // operands: n and a in the first product cycle, b and the metric pair in the second
 
-  logic signed [15:0] h_i, h_q;
-  logic signed [15:0] pair_i, pair_q;
-  logic signed [15:0] slope_x_1, slope_x_2;
-  logic signed [16:0] slope_y_2;
-  logic signed [15:0] previous_h_i, previous_h_q;
+  logic signed [15:0] x_a, x_b, x_c, x_d;
+  logic signed [15:0] y_a, y_b, y_c, y_d;
+  logic signed [15:0] hold_1_i, hold_1_q;
+  logic               clock_load;
   logic               clock_operand;
-  logic               clock_entry;
 
-  sce_clock_gate u_gate_entry (
+  sce_clock_gate u_gate_load (
     .clock       (clock),
-    .enable      (line[6].real_entry),
+    .enable      (load),
     .test_enable (test_enable),
-    .gated_clock (clock_entry)
+    .gated_clock (clock_load)
   );
 
-  always_ff @(posedge clock_entry) begin
-    h_i <= source[63:48];
-    h_q <= source[47:32];
+  always_ff @(posedge clock_load) begin
+    y_a <= source[63:48];
+    y_b <= source[47:32];
   end
 
   sce_clock_gate u_gate_operand (
@@ -256,54 +296,27 @@ module sce_slope (
   );
 
   always_ff @(posedge clock_operand) begin
-    if (line[7].real_entry) begin
-      pair_i <= previous_h_i;
-      pair_q <= previous_h_q;
-      slope_x_1 <= slope_x_2;
-      slope_x_2 <= slope_x_1;
-      slope_y_2 <= -slope_y_2;
+    if (step[1]) begin
+      x_a <= x_d;
+      x_b <= x_c;
+      x_c <= y_a;
+      x_d <= y_b;
+      y_c <= hold_1_i;
+      y_d <= hold_1_q;
     end else begin
-      pair_i <= source[63:48];
-      pair_q <= source[47:32];
-      slope_x_1 <= source[31:16];
-      slope_x_2 <= source[15:0];
-      slope_y_2 <= 17'(signed'(source[47:32]));
+      x_a <= source[63:48];
+      x_b <= source[47:32];
+      x_c <= source[31:16];
+      x_d <= source[15:0];
+      y_c <= source[63:48];
+      y_d <= source[47:32];
     end
   end
 
-  // sums of two products: n then the metric pair, a then b
+  // products
 
-  logic signed [32:0] pair_product;
-  logic [31:0]        norm;
-  logic signed [32:0] pair_sum;
-  logic signed [32:0] slope_sum;
+  logic signed [31:0] product_a, product_b, product_c, product_d;
   logic               clock_product;
-  logic               clock_norm;
-  logic               clock_pair;
-
-  assign pair_product = h_i * pair_i + h_q * pair_q;
-
-  sce_clock_gate u_gate_norm (
-    .clock       (clock),
-    .enable      (line[7].real_entry),
-    .test_enable (test_enable),
-    .gated_clock (clock_norm)
-  );
-
-  always_ff @(posedge clock_norm) begin
-    norm <= 32'(pair_product);
-  end
-
-  sce_clock_gate u_gate_pair (
-    .clock       (clock),
-    .enable      (line[8].real_entry),
-    .test_enable (test_enable),
-    .gated_clock (clock_pair)
-  );
-
-  always_ff @(posedge clock_pair) begin
-    pair_sum <= pair_product;
-  end
 
   sce_clock_gate u_gate_product (
     .clock       (clock),
@@ -313,15 +326,54 @@ module sce_slope (
   );
 
   always_ff @(posedge clock_product) begin
-    slope_sum <= slope_x_1 * h_i + slope_x_2 * slope_y_2;
+    product_a <= x_a * y_a;
+    product_b <= x_b * y_b;
+    product_c <= x_c * y_c;
+    product_d <= x_d * y_d;
   end
 
-  // exponent, table index and shift counts of n
+  // sums: n = H_i^2 + H_q^2 and a = D_i H_i + D_q H_q, then b = D_q H_i - D_i H_q and the
+  // metric pair H_i(p) H_i(p-1) + H_q(p) H_q(p-1)
+
+  logic [31:0]        norm;
+  logic signed [32:0] sum_a;
+  logic signed [32:0] sum_b;
+  logic signed [32:0] pair_sum;
+  logic               clock_first_sum;
+  logic               clock_second_sum;
+
+  sce_clock_gate u_gate_first_sum (
+    .clock       (clock),
+    .enable      (step[2]),
+    .test_enable (test_enable),
+    .gated_clock (clock_first_sum)
+  );
+
+  always_ff @(posedge clock_first_sum) begin
+    norm <= unsigned'(product_a) + unsigned'(product_b);
+    sum_a <= 33'(product_c) + 33'(product_d);
+  end
+
+  sce_clock_gate u_gate_second_sum (
+    .clock       (clock),
+    .enable      (step[3]),
+    .test_enable (test_enable),
+    .gated_clock (clock_second_sum)
+  );
+
+  always_ff @(posedge clock_second_sum) begin
+    sum_b <= 33'(product_a) - 33'(product_b);
+    pair_sum <= 33'(product_c) + 33'(product_d);
+  end
+
+  // exponent e = floor(log2 n), table index and shift counts f = max(0, e - 15), k = e + 1 - f
 
   logic [4:0]  exponent;
-  logic [7:0]  index;
-  logic [4:0]  shift_f;
-  logic [4:0]  shift_k;
+  logic [4:0]  stored_f;
+  logic [4:0]  stored_k;
+  logic [7:0]  stored_index;
+  logic        norm_zero;
+  logic        clock_exponent;
 
   always_comb begin
     exponent = 5'd0;
@@ -332,17 +384,41 @@ module sce_slope (
     end
   end
 
-  assign index = 8'((norm << (5'd31 - exponent)) >> 23);
-  assign shift_f = (exponent > 5'd15) ? exponent - 5'd15 : 5'd0;
-  assign shift_k = (exponent > 5'd15) ? 5'd16 : exponent + 5'd1;
+  sce_clock_gate u_gate_exponent (
+    .clock       (clock),
+    .enable      (step[3]),
+    .test_enable (test_enable),
+    .gated_clock (clock_exponent)
+  );
 
-  // a >> f and b >> f clamp to 18 bits, beyond which s saturates either way
+  always_ff @(posedge clock_exponent) begin
+    stored_f <= (exponent > 5'd15) ? exponent - 5'd15 : 5'd0;
+    stored_k <= (exponent > 5'd15) ? 5'd16 : exponent + 5'd1;
+    stored_index <= 8'((norm << (5'd31 - exponent)) >> 23);
+    norm_zero <= norm == 32'd0;
+  end
 
+  // reciprocal, and a >> f then b >> f clamped to 18 bits, beyond which s saturates either way
+
+  logic [15:0]        recip;
   logic signed [32:0] shifted;
   logic signed [17:0] clamped;
-  logic [4:0]         stored_f;
+  logic signed [17:0] scaled;
+  logic               clock_recip;
+  logic               clock_second;
 
-  assign shifted = slope_sum >>> (line[9].real_entry ? stored_f : shift_f);
+  sce_clock_gate u_gate_recip (
+    .clock       (clock),
+    .enable      (step[4]),
+    .test_enable (test_enable),
+    .gated_clock (clock_recip)
+  );
+
+  always_ff @(posedge clock_recip) begin
+    recip <= RECIP[stored_index];
+  end
+
+  assign shifted = (step[5] ? sum_b : sum_a) >>> stored_f;
 
   always_comb begin
     if (shifted[32:17] != {16{shifted[32]}}) begin
@@ -350,27 +426,6 @@ module sce_slope (
     end else begin
       clamped = shifted[17:0];
     end
-  end
-
-  logic               clock_normal;
-  logic               clock_second;
-  logic [15:0]        recip;
-  logic [4:0]         stored_k;
-  logic               norm_zero;
-  logic signed [17:0] x_c;
-
-  sce_clock_gate u_gate_normal (
-    .clock       (clock),
-    .enable      (line[8].real_entry),
-    .test_enable (test_enable),
-    .gated_clock (clock_normal)
-  );
-
-  always_ff @(posedge clock_normal) begin
-    recip <= RECIP[index];
-    stored_f <= shift_f;
-    stored_k <= shift_k;
-    norm_zero <= norm == 32'd0;
   end
 
   sce_clock_gate u_gate_second (
@@ -381,12 +436,12 @@ module sce_slope (
   );
 
   always_ff @(posedge clock_second) begin
-    x_c <= clamped;
+    scaled <= clamped;
   end
 
   // second product, a then b
 
-  logic signed [34:0] product_c;
+  logic signed [34:0] product_s;
   logic               clock_second_product;
 
   sce_clock_gate u_gate_second_product (
@@ -397,12 +452,15 @@ module sce_slope (
   );
 
   always_ff @(posedge clock_second_product) begin
-    product_c <= x_c * signed'({1'b0, recip});
+    product_s <= scaled * signed'({1'b0, recip});
   end
 
-  // rounding by k = e + 1 - f, shared by s_i and s_q: floor shift, then one more when the
-  // dropped fraction is above one half, or exactly one half of a positive value
+  // rounding by k, shared by s_i and s_q: floor shift, then one more when the dropped fraction
+  // is above one half, or exactly one half of a positive value
 
+  logic [4:0]         round_k;
+  logic               round_zero;
+  logic               clock_round_shift;
   logic signed [34:0] quotient;
   logic [34:0]        fraction_mask;
   logic [34:0]        half;
@@ -410,15 +468,27 @@ module sce_slope (
   logic signed [19:0] rounded;
   logic signed [15:0] s_value;
 
-  assign quotient = product_c >>> stored_k;
-  assign half = 35'd1 << (stored_k - 5'd1);
+  sce_clock_gate u_gate_round_shift (
+    .clock       (clock),
+    .enable      (step[5]),
+    .test_enable (test_enable),
+    .gated_clock (clock_round_shift)
+  );
+
+  always_ff @(posedge clock_round_shift) begin
+    round_k <= stored_k;
+    round_zero <= norm_zero;
+  end
+
+  assign quotient = product_s >>> round_k;
+  assign half = 35'd1 << (round_k - 5'd1);
   assign fraction_mask = half - 35'd1;
-  assign round_up = (product_c & half) != 35'd0 &&
-                    ((product_c & fraction_mask) != 35'd0 || !product_c[34]);
+  assign round_up = (product_s & half) != 35'd0 &&
+                    ((product_s & fraction_mask) != 35'd0 || !product_s[34]);
   assign rounded = quotient[19:0] + 20'(round_up);
 
   always_comb begin
-    if (norm_zero) begin
+    if (round_zero) begin
       s_value = 16'sd0;
     end else if (quotient[34:19] != {16{quotient[34]}} || rounded[19:15] != {5{rounded[19]}}) begin
       s_value = quotient[34] ? -16'sd32768 : 16'sd32767;
@@ -427,44 +497,77 @@ module sce_slope (
     end
   end
 
-  logic               clock_hold;
-  logic               clock_round;
+  // H of the entry, carried to the output, and H of the previous entry for the metric pair
+
+  logic signed [15:0] hold_3_i, hold_3_q;
+  logic signed [15:0] hold_5_i, hold_5_q;
+  logic               clock_hold_1;
+  logic               clock_hold_3;
+  logic               clock_hold_5;
+
+  sce_clock_gate u_gate_hold_1 (
+    .clock       (clock),
+    .enable      (step[1]),
+    .test_enable (test_enable),
+    .gated_clock (clock_hold_1)
+  );
+
+  always_ff @(posedge clock_hold_1) begin
+    hold_1_i <= y_a;
+    hold_1_q <= y_b;
+  end
+
+  sce_clock_gate u_gate_hold_3 (
+    .clock       (clock),
+    .enable      (step[3]),
+    .test_enable (test_enable),
+    .gated_clock (clock_hold_3)
+  );
+
+  always_ff @(posedge clock_hold_3) begin
+    hold_3_i <= hold_1_i;
+    hold_3_q <= hold_1_q;
+  end
+
+  sce_clock_gate u_gate_hold_5 (
+    .clock       (clock),
+    .enable      (step[5]),
+    .test_enable (test_enable),
+    .gated_clock (clock_hold_5)
+  );
+
+  always_ff @(posedge clock_hold_5) begin
+    hold_5_i <= hold_3_i;
+    hold_5_q <= hold_3_q;
+  end
+
+  // output: s_i a cycle ahead of s_q
+
+  logic               clock_slope_i;
   logic               clock_output;
   logic signed [15:0] s_i_hold;
 
-  sce_clock_gate u_gate_hold (
+  sce_clock_gate u_gate_slope_i (
     .clock       (clock),
-    .enable      (line[9].real_entry),
+    .enable      (step[6]),
     .test_enable (test_enable),
-    .gated_clock (clock_hold)
+    .gated_clock (clock_slope_i)
   );
 
-  always_ff @(posedge clock_hold) begin
-    previous_h_i <= h_i;
-    previous_h_q <= h_q;
-  end
-
-  sce_clock_gate u_gate_round (
-    .clock       (clock),
-    .enable      (line[10].real_entry),
-    .test_enable (test_enable),
-    .gated_clock (clock_round)
-  );
-
-  always_ff @(posedge clock_round) begin
+  always_ff @(posedge clock_slope_i) begin
     s_i_hold <= s_value;
   end
 
   sce_clock_gate u_gate_output (
     .clock       (clock),
-    .enable      (line[11].real_entry),
+    .enable      (step[7]),
     .test_enable (test_enable),
     .gated_clock (clock_output)
   );
 
   always_ff @(posedge clock_output) begin
-    slope_h_i <= previous_h_i;
-    slope_h_q <= previous_h_q;
+    slope_h_i <= hold_5_i;
+    slope_h_q <= hold_5_q;
     slope_s_i <= s_i_hold;
     slope_s_q <= s_value;
   end
@@ -481,13 +584,13 @@ module sce_slope (
 
   sce_clock_gate u_gate_metric_0 (
     .clock       (clock),
-    .enable      (line[8].real_entry),
+    .enable      (step[3]),
     .test_enable (test_enable),
     .gated_clock (clock_metric_0)
   );
 
   always_ff @(posedge clock_metric_0) begin
-    if (line[8].first) begin
+    if (step_first[3]) begin
       metric_0 <= 31'(norm[31:12]);
     end else begin
       metric_0 <= metric_0 + 31'(norm[31:12]);
@@ -496,13 +599,13 @@ module sce_slope (
 
   sce_clock_gate u_gate_metric_1 (
     .clock       (clock),
-    .enable      (line[9].real_entry),
+    .enable      (step[4]),
     .test_enable (test_enable),
     .gated_clock (clock_metric_1)
   );
 
   always_ff @(posedge clock_metric_1) begin
-    if (line[9].first) begin
+    if (step_first[4]) begin
       metric_1 <= 32'sd0;
     end else begin
       metric_1 <= metric_1 + 32'(pair_sum >>> 12);
@@ -661,7 +764,7 @@ module sce_slope (
   assert property (@(posedge clock) disable iff (!reset_n)
                    !(grid_valid && (slot_open & write_slot) == '0));
   assert property (@(posedge clock) disable iff (!reset_n)
-                   !(fifo_read && fifo_count == 3'd0 && !grid_valid));
+                   !(load && fifo_count == 2'd0 && !grid_valid));
   assert property (@(posedge clock) disable iff (!reset_n)
                    !grid_valid || grid_first == (grid_position == 11'd0));
   assert property (@(posedge clock) disable iff (!reset_n)
@@ -670,6 +773,6 @@ module sce_slope (
                    !grid_valid || grid_branch == ((carrier_valid && carrier_first) ?
                                                   carrier_branch : burst_branch));
   assert property (@(posedge clock) disable iff (!reset_n)
-                   !line[6].first_virtual || (fifo_count == 3'd0 && last_arrived));
+                   !line[6].first_virtual || (fifo_count == 2'd0 && last_arrived));
 
 endmodule

@@ -74,15 +74,6 @@ module sce_tracker (
     return x[15:0];
   endfunction
 
-  function automatic logic signed [15:0] saturate_wide(input logic signed [34:0] x);
-    if (!x[34] && (|x[33:15])) begin
-      return 16'sd32767;
-    end else if (x[34] && !(&x[33:15])) begin
-      return -16'sd32768;
-    end
-    return x[15:0];
-  endfunction
-
   // v = min(shifted, 131071)
   function automatic logic [16:0] power_limit(input logic [22:0] shifted);
     return (|shifted[22:17]) ? 17'h1ffff : shifted[16:0];
@@ -97,17 +88,46 @@ module sce_tracker (
     return 20'((x + (x[33] ? 34'sd8191 : 34'sd8192)) >>> 14);
   endfunction
 
-  // rnd(x, shift + 1), shifting first and rounding from the remainder
-  function automatic logic signed [15:0] round_gain(input logic signed [33:0] x, input logic [3:0] shift);
-    logic signed [33:0] truncated;
-    logic [33:0]        mask;
+  // rsat(x, shift + 1, 16) of |x| < 2^30. Each stage of the shifter keeps
+  // whether it dropped a one, which decides the rounding of a negative tie.
+  // The saturation is read from the shifted value alone, so the carry of
+  // the rounding runs over 17 bits only.
+  function automatic logic signed [15:0] round_gain(input logic signed [30:0] x, input logic [3:0] shift);
+    logic signed [30:0] truncated;
     logic               remainder;
-    logic signed [34:0] rounded;
-    truncated = x >>> shift;
-    mask      = (34'd1 << shift) - 34'd1;
-    remainder = |(x & mask);
-    rounded   = (35'(truncated) + ((x[33] && !remainder) ? 35'sd0 : 35'sd1)) >>> 1;
-    return saturate_wide(rounded);
+    logic               increment;
+    logic [15:0]        rounded;
+    logic               above;
+    logic               below;
+    truncated = x;
+    remainder = 1'b0;
+    if (shift[0]) begin
+      remainder = remainder | truncated[0];
+      truncated = truncated >>> 1;
+    end
+    if (shift[1]) begin
+      remainder = remainder | (|truncated[1:0]);
+      truncated = truncated >>> 2;
+    end
+    if (shift[2]) begin
+      remainder = remainder | (|truncated[3:0]);
+      truncated = truncated >>> 4;
+    end
+    if (shift[3]) begin
+      remainder = remainder | (|truncated[7:0]);
+      truncated = truncated >>> 8;
+    end
+    increment = !(x[30] && !remainder);
+    rounded   = 16'((truncated[16:0] + 17'(increment)) >> 1);
+    above     = !truncated[30] && ((|truncated[29:16]) || (increment && (&truncated[15:0])));
+    below     = truncated[30] && !(&truncated[29:16])
+             && !(increment && (&truncated[29:17]) && !truncated[16] && (&truncated[15:0]));
+    if (above) begin
+      return 16'sd32767;
+    end else if (below) begin
+      return -16'sd32768;
+    end
+    return rounded;
   endfunction
 
   // read issue, three cycles before the predict stage
@@ -127,26 +147,36 @@ module sce_tracker (
   assign issue_ahead  = early_valid && (early_phase == 2'd2)
                      && (early_position <= (early_mode_4k ? LAST_ISSUE_4K : LAST_ISSUE_2K));
 
+  // The start read comes from the pins late in the cycle and never meets a read
+  // ahead, because the input stage is empty when a burst is accepted. So it
+  // only joins at the last gate of each command.
+  logic        ahead_valid;
+  logic [10:0] ahead_position;
+  logic [1:0]  ahead_issue_group;
+  logic [8:0]  ahead_address;
+
   always_comb begin
-    issue_valid    = 1'b0;
-    issue_position = 11'd0;
-    issue_group    = 2'd0;
-    issue_address  = 9'd0;
-    if (start_read) begin
-      issue_valid   = 1'b1;
-      issue_address = {start_address_high, 8'd0};
-    end else if (issue_second) begin
-      issue_valid    = 1'b1;
-      issue_position = 11'd1;
-      issue_group    = 2'd1;
-      issue_address  = {early_branch, 8'd0};
+    ahead_valid       = 1'b0;
+    ahead_position    = 11'd0;
+    ahead_issue_group = 2'd0;
+    ahead_address     = 9'd0;
+    if (issue_second) begin
+      ahead_valid       = 1'b1;
+      ahead_position    = 11'd1;
+      ahead_issue_group = 2'd1;
+      ahead_address     = {early_branch, 8'd0};
     end else if (issue_ahead) begin
-      issue_valid    = 1'b1;
-      issue_position = early_position + 11'd2;
-      issue_group    = ahead_group;
-      issue_address  = {ahead_row[8] | early_branch, ahead_row[7:0]};
+      ahead_valid       = 1'b1;
+      ahead_position    = early_position + 11'd2;
+      ahead_issue_group = ahead_group;
+      ahead_address     = {ahead_row[8] | early_branch, ahead_row[7:0]};
     end
   end
+
+  assign issue_valid    = start_read || ahead_valid;
+  assign issue_position = start_read ? 11'd0 : ahead_position;
+  assign issue_group    = start_read ? 2'd0 : ahead_issue_group;
+  assign issue_address  = start_read ? {start_address_high, 8'd0} : ahead_address;
 
   // The symbol of a burst is registered with its first carrier, one cycle
   // after the start read, so entry 0 takes its pilot flag at the capture stage.
@@ -639,8 +669,9 @@ module sce_tracker (
   logic signed [16:0] error_i;
   logic signed [16:0] error_q;
 
-  assign gain_k0 = round_gain(m0_product, pilot_exponent);
-  assign gain_k1 = round_gain(m1_product, pilot_exponent);
+  // P00p T and P01p T stay within 2^30 in magnitude
+  assign gain_k0 = round_gain(m0_product[30:0], pilot_exponent);
+  assign gain_k1 = round_gain(m1_product[30:0], pilot_exponent);
   assign error_i = 17'(signed'({pilot_z_i, 4'd0})) - 17'(pilot_h_i);
   assign error_q = 17'(signed'({pilot_z_q, 4'd0})) - 17'(pilot_h_q);
 
@@ -875,41 +906,27 @@ module sce_tracker (
   assign plain_write = stage1_live && !token_stage1.pilot;
   assign pilot_write = pilot_stage[8] && pilot_live;
 
+  logic [2:0] plain_group;
+  logic [2:0] pilot_group_write;
+  logic [2:0] ahead_read;
+  logic [8:0] write_address [3];
+
   always_comb begin
-    access_enable    = 3'b000;
-    access_write     = 3'b000;
-    access_address_0 = 9'd0;
-    access_address_1 = 9'd0;
-    access_address_2 = 9'd0;
     for (int g = 0; g < 3; g++) begin
-      if (issue_valid && issue_group == 2'(g)) begin
-        access_enable[g] = 1'b1;
-      end
-      if (plain_write && token_stage1.group == 2'(g)) begin
-        access_enable[g] = 1'b1;
-        access_write[g]  = 1'b1;
-      end
-      if (pilot_write && pilot_group == 2'(g)) begin
-        access_enable[g] = 1'b1;
-        access_write[g]  = 1'b1;
-      end
-    end
-    if (access_write[0]) begin
-      access_address_0 = plain_write ? token_stage1.address : pilot_address;
-    end else begin
-      access_address_0 = issue_address;
-    end
-    if (access_write[1]) begin
-      access_address_1 = plain_write ? token_stage1.address : pilot_address;
-    end else begin
-      access_address_1 = issue_address;
-    end
-    if (access_write[2]) begin
-      access_address_2 = plain_write ? token_stage1.address : pilot_address;
-    end else begin
-      access_address_2 = issue_address;
+      plain_group[g]       = plain_write && token_stage1.group == 2'(g);
+      pilot_group_write[g] = pilot_write && pilot_group == 2'(g);
+      ahead_read[g]        = ahead_valid && ahead_issue_group == 2'(g);
+      write_address[g]     = plain_group[g] ? token_stage1.address : pilot_address;
     end
   end
+
+  assign access_write  = plain_group | pilot_group_write;
+  assign access_enable = access_write | ahead_read | {2'b00, start_read};
+
+  assign access_address_0 = start_read ? {start_address_high, 8'd0}
+                          : access_write[0] ? write_address[0] : ahead_address;
+  assign access_address_1 = access_write[1] ? write_address[1] : ahead_address;
+  assign access_address_2 = access_write[2] ? write_address[2] : ahead_address;
 
   // write data loads in the cycle before each write
   logic write_from_pilot;

@@ -459,8 +459,10 @@ x_t = t - floor((TAPS - 1) / 2) at x = phi / 3, rounded with rnd to 2^-14:
 
    c[phi][t] = round(16384 * prod over u != t of (phi/3 - x_u) / (x_t - x_u))
 
-TAPS is 4 (chosen at the first synthesis, see the runs record), and every value
-from 3 to 6 uses exactly TAPS positions. The tables are:
+TAPS is 3. The first synthesis gave about 56,000 cells at TAPS = 4, far above
+the planned 31,000, and TAPS = 3 is the value nearest the plan (see the runs
+record). Every value from 3 to 6 uses exactly TAPS positions and keeps the
+throughput and the latency. The tables are:
 
 .. list-table::
    :header-rows: 1
@@ -997,7 +999,7 @@ The read command of entry 0 comes from the pins in c0, that of entry 1 from the
 input register holding carrier 0, and that of entry p >= 2 from the input
 register holding carrier 3p - 4, up to p = P - 1. The grid stream presents
 entry p at tP + 6: at c0 + 9, c0 + 10 and c0 + 12 for entries 0 to 2 and at
-c(3p) + 6 for the rest, never later than c(3p) + 9.
+c(3p) + 6 for the rest, within the deadlines of the latency budget below.
 
 The Doppler estimator takes a pilot's operands at tP + 3 when the entry was read
 with U = 1. One multiplier forms z_i^2, z_q^2, z_i a_i and z_q a_q from
@@ -1096,20 +1098,30 @@ between them. The read of entry 0 is commanded in the first carrier's own
 cycle, the earliest possible, and its gain is then ready at c0 + 7. Every
 entry, these included, brings K and e to the update multipliers in the same
 cycle tP + 4, so the gain is never the late operand. Entries 0 and 1 are
-presented 9 and 7 cycles after their carriers instead of 6, still within the
-deadline of c(3p) + 9 on which the stream units' schedule rests, so no output
-waits for a gain. With the multi-tap window at TAPS = 4 they do not even limit
-an output of a burst with p_last >= 2, because every carrier that uses them
-also needs entry 2 or 3, whose deadlines are later. In a burst truncated within
+presented 9 and 7 cycles after their carriers instead of 6, exactly at and one
+cycle before their deadlines, on which the stream units' schedule rests, so no
+output waits for a gain. They do not limit an output of a burst with
+p_last >= 2, because every carrier that uses them also needs entry 1 or 2,
+through its own window or through the ICI term of its neighbour, and their
+deadlines are later. In a burst truncated within
 its first six carriers, or in linear mode, they can be the last entries that a
 carrier needs, and their deadlines hold there too.
 
 Latency budget
 ~~~~~~~~~~~~~~
 
-The chain that limits the latency is that of carrier k = 3p + 2, whose ICI term
-needs u(k + 1). Carrier k + 1 = 3(p + 1) needs grid positions up to p + 3, whose
-pilot carrier arrives 7 cycles after carrier k. At TAPS = 4 the budget is:
+The grid stream has a deadline for each entry, the cycle in which the slope
+normalizer takes it: c0 + 9 for entry 0, c(3) + 8 for entry 1 and c(3p) + 7
+for every later entry. No entry comes more than four cycles before its
+deadline. The tracker presents entries 0 to 2 at c0 + 9, c0 + 10 and c0 + 12
+and every later one at c(3p) + 6. The stream units run one fixed schedule at
+every TAPS. A carrier with phi = 0 takes H and s of its own position
+unchanged, and the interpolator loads its operand registers with the carrier
+of phi = 1.
+
+The chain that limits the latency is that of carrier k = 3p, whose ICI term
+needs u(k + 1) of carrier 3p + 1. At TAPS = 3 that carrier needs grid positions
+up to p + 1, whose pilot carrier arrives 3 cycles after carrier k:
 
 .. list-table::
    :header-rows: 1
@@ -1117,26 +1129,25 @@ pilot carrier arrives 7 cycles after carrier k. At TAPS = 4 the budget is:
    * - Step
      - Cycles
      - Reached in cycle
-   * - look-ahead to position p + 3, 1 + 3 floor(TAPS / 2)
-     - 7
-     - c + 7
-   * - input register, pilot extraction and tracker, to the grid deadline
-     - 9
-     - c + 16
-   * - slope normalization
-     - 6
-     - c + 22
-   * - wait in the interpolator's window store
+   * - look-ahead to position p + 1
      - 3
+     - c + 3
+   * - input register, pilot extraction and tracker, to the deadline
+     - 7
+     - c + 10
+   * - slope normalization (products, sums, exponent, table and shift, two product stages, rounding)
+     - 8
+     - c + 18
+   * - wait in the interpolator's window store
+     - 7
      - c + 25
-   * - interpolation
+   * - interpolation (products, sum, rounding) of carrier k + 1
      - 4
      - c + 29
-   * - ICI canceller and output register
+   * - ICI canceller (s Y products, u) and output register
      - 3
      - c + 32
 
-The stream units keep the same stage times at every TAPS and absorb the
-difference in the window store, which holds 3 - floor(TAPS / 2) extra positions.
-In steady state the tracker presents each entry three cycles before its
-deadline, and the slope normalizer takes it at the deadline.
+At TAPS = 6 the look-ahead is 9 cycles and the wait is one cycle, so every TAPS
+from 3 to 6 fits the 32 cycles with the same stages. The window store holds
+3 - floor(TAPS / 2) extra positions to cover the wait.

@@ -320,7 +320,7 @@ def main(argv=None) -> int:
     here = os.path.dirname(os.path.abspath(__file__))
     parser = argparse.ArgumentParser(description="write the Scorpius-CE test cases")
     parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
-    parser.add_argument("--taps", type=int, default=4)
+    parser.add_argument("--taps", type=int, default=model.TAPS)
     parser.add_argument("cases", nargs="*", default=list(CASES))
     arguments = parser.parse_args(argv)
 

@@ -11,7 +11,7 @@ Arithmetic is pure integer arithmetic with ``rnd``, ``sat`` and ``rsat``.
 Use
 ---
 
-``run_stimulus(words, taps=4, trace=False)`` plays a list of 64-bit stimulus
+``run_stimulus(words, taps=TAPS, trace=False)`` plays a list of 64-bit stimulus
 words (the tests/cases format, one per clk cycle) and returns a ``Result``.
 ``Result.outputs`` holds one ``Output`` per eq_valid cycle in order, and
 ``Result.bursts`` one ``Burst`` per accepted burst. With ``trace=True`` every
@@ -72,6 +72,7 @@ Q_H = (0, 4, 16, 48, 128, 256, 512, 1024)
 Q_D = (0, 1, 4, 12, 32, 64, 128, 256)
 ICI_C = 652
 ACCUMULATOR_BITS = 40
+TAPS = 3
 TAPS_RANGE = range(3, 7)
 
 
@@ -505,7 +506,7 @@ class Core:
     ``multi_tap`` per branch for STATUS and the burst counts for BURSTS.
     """
 
-    def __init__(self, taps: int = 4, trace: bool = False) -> None:
+    def __init__(self, taps: int = TAPS, trace: bool = False) -> None:
         if taps not in TAPS_RANGE:
             raise ValueError(f"TAPS must be 3 to 6, not {taps}")
         self.taps = taps
@@ -743,7 +744,7 @@ class Result:
     core: Core
 
 
-def run_stimulus(stimulus, taps: int = 4, trace: bool = False, ready=None,
+def run_stimulus(stimulus, taps: int = TAPS, trace: bool = False, ready=None,
                  core: Core | None = None) -> Result:
     """Play stimulus words (ints or Cycle) from cycle 0, as the testbench does.
 
@@ -893,7 +894,7 @@ def write_trace(result: Result, handle) -> None:
 def main(argv=None) -> int:
     parser = argparse.ArgumentParser(description="Scorpius-CE reference model")
     parser.add_argument("stimulus")
-    parser.add_argument("--taps", type=int, default=4)
+    parser.add_argument("--taps", type=int, default=TAPS)
     parser.add_argument("--exp", help="write expected outputs here")
     parser.add_argument("--trace", help="write the unit trace here")
     arguments = parser.parse_args(argv)

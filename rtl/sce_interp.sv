@@ -1,5 +1,5 @@
 module sce_interp #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic               clock,
   input  logic               reset_n,

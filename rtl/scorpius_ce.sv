@@ -1,4 +1,6 @@
-module scorpius_ce (
+module scorpius_ce #(
+  parameter int TAPS = 3
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hclk,
@@ -468,7 +470,9 @@ module scorpius_ce (
     .multi_tap_b1       (multi_tap_b1)
   );
 
-  sce_interp u_interp (
+  sce_interp #(
+    .TAPS (TAPS)
+  ) u_interp (
     .clock             (clk),
     .reset_n           (core_reset_n),
     .test_enable       (scan_en),

@@ -97,12 +97,12 @@ function in ``model/test_model.py``, and flow runs by their record in
      - hresetn during a configuration transfer cleared the crossing word bit by bit while the core captured it, loading a torn word.
      - high
      - The crossing word is held in registers that hresetn does not clear asynchronously, and each handshake end takes the other domain's reset through a synchronizer.
-     - ``test=reset_fabric``, reset in each cycle of a configuration transfer
+     - ``test=reset_fabric``, and the unit bench ``tests/units/tb_regs.sv`` (each reset swept every 0.5 ns across a transfer, no torn word at the core)
    * - S4
      - The macro clock gates switched from clk while clocked by hclk, so a short pulse could reach the macros at BIST entry or exit.
      - high
      - Each gate's enable comes from the domain of the selected clock, and the multiplexer switches only after that domain acknowledges the gate closed.
-     - ``test=bist`` and the BIST sequence in the specification
+     - ``test=bist``, and the unit bench ``tests/units/tb_bist.sv`` (no macro clock phase under 4.2 ns, resets swept through entry and exit)
    * - D1
      - The Doppler index of a symbol cannot reach the predictions of the next symbol, whose first entries are read in the gap before the last pilots of the symbol are accumulated.
      - medium

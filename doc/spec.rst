@@ -992,8 +992,12 @@ The tracker has four multipliers, two of 17 by 17 bits and two of 16 by 17
 bits, shared by the stages above. Pilots are at least nine predict cycles
 apart, and a pilot's products span tP + 2 to tP + 6, so no two pilots need a
 multiplier in the same cycle. An entry without a pilot leaves every operand
-register unchanged. Each product goes straight into a register, and its
-rounding and saturation follow in the next stage.
+register unchanged. Each product goes straight into a register. The rounding
+constant of rnd and the term that the product is added to enter the
+multiplier's own sum, using rnd(x, 14) = floor((x + 2^13 - [x < 0]) / 2^14)
+with the sign of x taken from the operands, so the next stage only saturates.
+The gain's products take 2^eS, or 2^eS - 1 for a negative P01p, the same way,
+and their variable shift is a one-hot selection decoded a stage earlier.
 
 The read command of entry 0 comes from the pins in c0, that of entry 1 from the
 input register holding carrier 0, and that of entry p >= 2 from the input

@@ -183,7 +183,10 @@ module sce_interp #(
                                               (t == LOW + 1) ? 15'(coefficient(2, 2, 1)) : 15'sd0;
 
     logic signed [14:0] coefficient_next;
-    logic signed [14:0] weight;
+    logic signed [14:0] weight_h_i;
+    logic signed [14:0] weight_h_q;
+    logic signed [14:0] weight_s_i;
+    logic signed [14:0] weight_s_q;
     logic signed [15:0] value_h_i;
     logic signed [15:0] value_h_q;
     logic signed [15:0] value_s_i;
@@ -226,8 +229,27 @@ module sce_interp #(
       .gated_clock (clock_coefficient)
     );
 
+    // One copy of the coefficient for each multiplier, so that no register
+    // drives all four through a long buffer tree. keep stops synthesis from
+    // merging the copies.
+    (* keep *)
     always_ff @(posedge clock_coefficient) begin
-      weight <= coefficient_next;
+      weight_h_i <= coefficient_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge clock_coefficient) begin
+      weight_h_q <= coefficient_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge clock_coefficient) begin
+      weight_s_i <= coefficient_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge clock_coefficient) begin
+      weight_s_q <= coefficient_next;
     end
 
     sce_clock_gate u_gate_product (
@@ -238,10 +260,10 @@ module sce_interp #(
     );
 
     always_ff @(posedge clock_product) begin
-      weighted_h_i <= weight * value_h_i;
-      weighted_h_q <= weight * value_h_q;
-      weighted_s_i <= weight * value_s_i;
-      weighted_s_q <= weight * value_s_q;
+      weighted_h_i <= weight_h_i * value_h_i;
+      weighted_h_q <= weight_h_q * value_h_q;
+      weighted_s_i <= weight_s_i * value_s_i;
+      weighted_s_q <= weight_s_q * value_s_q;
     end
 
     assign product_h_i[t] = weighted_h_i;

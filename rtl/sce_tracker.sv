@@ -88,46 +88,41 @@ module sce_tracker (
     return 20'((x + (x[33] ? 34'sd8191 : 34'sd8192)) >>> 14);
   endfunction
 
-  // rsat(x, shift + 1, 16) of |x| < 2^30. Each stage of the shifter keeps
-  // whether it dropped a one, which decides the rounding of a negative tie.
-  // The saturation is read from the shifted value alone, so the carry of
-  // the rounding runs over 17 bits only.
-  function automatic logic signed [15:0] round_gain(input logic signed [30:0] x, input logic [3:0] shift);
-    logic signed [30:0] truncated;
-    logic               remainder;
-    logic               increment;
-    logic [15:0]        rounded;
-    logic               above;
-    logic               below;
-    truncated = x;
-    remainder = 1'b0;
-    if (shift[0]) begin
-      remainder = remainder | truncated[0];
-      truncated = truncated >>> 1;
+  // K = sat(y >>> (eS + 1), 16) of a product y that already holds its
+  // rounding constant, with select one-hot at eS and mask set from bit eS up.
+  // The saturation is read from the bits of y that the shift drops above the
+  // result, beside the shift itself.
+  function automatic logic signed [15:0] limit_gain(input logic signed [31:0] y,
+                                                    input logic [15:0] select,
+                                                    input logic [15:0] mask);
+    logic [15:0] shifted;
+    logic        overflow;
+    for (int j = 0; j < 16; j++) begin
+      shifted[j] = |(select & y[j + 1 +: 16]);
     end
-    if (shift[1]) begin
-      remainder = remainder | (|truncated[1:0]);
-      truncated = truncated >>> 2;
+    overflow = |((y[31:16] ^ {16{y[31]}}) & mask);
+    if (overflow) begin
+      return y[31] ? -16'sd32768 : 16'sd32767;
     end
-    if (shift[2]) begin
-      remainder = remainder | (|truncated[3:0]);
-      truncated = truncated >>> 4;
-    end
-    if (shift[3]) begin
-      remainder = remainder | (|truncated[7:0]);
-      truncated = truncated >>> 8;
-    end
-    increment = !(x[30] && !remainder);
-    rounded   = 16'((truncated[16:0] + 17'(increment)) >> 1);
-    above     = !truncated[30] && ((|truncated[29:16]) || (increment && (&truncated[15:0])));
-    below     = truncated[30] && !(&truncated[29:16])
-             && !(increment && (&truncated[29:17]) && !truncated[16] && (&truncated[15:0]));
-    if (above) begin
-      return 16'sd32767;
-    end else if (below) begin
-      return -16'sd32768;
-    end
-    return rounded;
+    return shifted;
+  endfunction
+
+  // base 2^14 + 2^13 - [x < 0] beside a product x of the update, with Hp or
+  // Dp as the base, so that floor of the sum by 2^14 is base + rnd(x, 14).
+  // The sign of x is that of its operands, and a zero product gives the base
+  // with either constant.
+  function automatic logic signed [29:0] update_addend(input logic signed [15:0] base,
+                                                       input logic negative);
+    return {base, !negative, {13{negative}}};
+  endfunction
+
+  // group 0 also stands for the unused code 3
+  function automatic logic [2:0] group_one_hot(input logic [1:0] group);
+    case (group)
+      2'd1:    return 3'b010;
+      2'd2:    return 3'b100;
+      default: return 3'b001;
+    endcase
   endfunction
 
   // read issue, three cycles before the predict stage
@@ -416,27 +411,63 @@ module sce_tracker (
     logic signed [15:0] h_i;
   } state_t;
 
-  localparam state_t INITIAL_STATE = '{d_q: 16'sd0, d_i: 16'sd0, h_q: 16'sd0, h_i: 16'sd0};
-
   entry_t stored;
-  state_t late_stored;
+  state_t captured [3];
 
-  always_comb begin
-    case (token_predict.group)
-      2'd1:    stored = initial_group[1] ? INITIAL : entry_t'({covariance_data_1, state_data_1});
-      2'd2:    stored = initial_group[2] ? INITIAL : entry_t'({covariance_data_2, state_data_2});
-      default: stored = initial_group[0] ? INITIAL : entry_t'({covariance_data_0, state_data_0});
-    endcase
+  assign captured[0] = state_t'(state_data_0);
+  assign captured[1] = state_t'(state_data_1);
+  assign captured[2] = state_t'(state_data_2);
+
+  // The predict stage takes its word through a one-hot choice that is
+  // registered beside initial_group: bits 0 to 2 pick a group's capture and
+  // bit 3 the initial state, whose state half is zero. The state and
+  // covariance halves have a copy each, which keep stops synthesis from
+  // merging.
+  logic [2:0] state_pick;
+  logic [3:0] covariance_pick;
+
+  (* keep *)
+  always_ff @(posedge predict_token_clock) begin
+    state_pick <= capture_initial ? 3'b000 : group_one_hot(token_capture.group);
   end
 
-  // entries without a pilot leave with their prediction, formed again from the capture
+  (* keep *)
+  always_ff @(posedge predict_token_clock) begin
+    covariance_pick <= capture_initial ? 4'b1000 : {1'b0, group_one_hot(token_capture.group)};
+  end
+
+  assign stored = entry_t'({({64{covariance_pick[0]}} & covariance_data_0)
+                          | ({64{covariance_pick[1]}} & covariance_data_1)
+                          | ({64{covariance_pick[2]}} & covariance_data_2)
+                          | ({64{covariance_pick[3]}} & INITIAL[127:64]),
+                            ({64{state_pick[0]}} & state_data_0)
+                          | ({64{state_pick[1]}} & state_data_1)
+                          | ({64{state_pick[2]}} & state_data_2)});
+
+  // Entries without a pilot leave with their prediction, formed again from
+  // the capture. Each group's sum is formed before the choice, so that the
+  // group select stays off the carry chain.
+  logic [1:0]         late_group;
+  logic               late_initial;
+  logic signed [15:0] late_sum_h_i [3];
+  logic signed [15:0] late_sum_h_q [3];
+
+  always_comb begin
+    for (int g = 0; g < 3; g++) begin
+      late_sum_h_i[g] = saturate(21'(captured[g].h_i) + 21'(captured[g].d_i));
+      late_sum_h_q[g] = saturate(21'(captured[g].h_q) + 21'(captured[g].d_q));
+    end
+  end
+
   always_comb begin
     case (token_stage5.group)
-      2'd1:    late_stored = initial_group[1] ? INITIAL_STATE : state_t'(state_data_1);
-      2'd2:    late_stored = initial_group[2] ? INITIAL_STATE : state_t'(state_data_2);
-      default: late_stored = initial_group[0] ? INITIAL_STATE : state_t'(state_data_0);
+      2'd1:    late_group = 2'd1;
+      2'd2:    late_group = 2'd2;
+      default: late_group = 2'd0;
     endcase
   end
+
+  assign late_initial = initial_group[late_group];
 
   // prediction
   logic signed [19:0] p00_sum;
@@ -591,11 +622,28 @@ module sce_tracker (
   assign gain_index      = 8'(16'(gain_s << (4'd15 - gain_exponent)) >> 7);
   assign gain_reciprocal = RECIP[gain_index];
 
+  // shift select and saturation mask of the gain, and its rounding constant
+  // 2^eS, or 2^eS - 1 for a negative product
+  logic [15:0] gain_select;
+  logic [15:0] gain_mask;
+  logic [15:0] gain_below;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      gain_select[b] = gain_exponent == 4'(b);
+      gain_mask[b]   = 4'(b) >= gain_exponent;
+      gain_below[b]  = 4'(b) < gain_exponent;
+    end
+  end
+
   // pilot entry: the prediction at stage 1, then H' and D' at 5, P11' and P00' at 6, P01' and R' at 7
   logic               pilot_clock;
   logic [1:0]         pilot_group;
   logic [8:0]         pilot_address;
-  logic [3:0]         pilot_exponent;
+  logic [15:0]        k0_select;
+  logic [15:0]        k0_mask;
+  logic [15:0]        k1_select;
+  logic [15:0]        k1_mask;
   logic signed [15:0] pilot_h_i;
   logic signed [15:0] pilot_h_q;
   logic signed [15:0] pilot_d_i;
@@ -625,7 +673,6 @@ module sce_tracker (
     if (pilot_stage[1]) begin
       pilot_group    <= token_stage1.group;
       pilot_address  <= token_stage1.address;
-      pilot_exponent <= gain_exponent;
       pilot_h_i      <= predict_entry.h_i;
       pilot_h_q      <= predict_entry.h_q;
       pilot_d_i      <= predict_entry.d_i;
@@ -651,6 +698,24 @@ module sce_tracker (
     end
   end
 
+  // One shift select and mask for each gain product, so that each copy
+  // drives one shifter. keep stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge pilot_clock) begin
+    if (pilot_stage[1]) begin
+      k0_select <= gain_select;
+      k0_mask   <= gain_mask;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge pilot_clock) begin
+    if (pilot_stage[1]) begin
+      k1_select <= gain_select;
+      k1_mask   <= gain_mask;
+    end
+  end
+
   // four shared multipliers: the gain at stage 2, H' and D' at 4, e^2, P11' and P00' at 5, P01' at 6
   logic signed [16:0] m0_a;
   logic signed [16:0] m0_b;
@@ -660,6 +725,10 @@ module sce_tracker (
   logic signed [16:0] m2_b;
   logic signed [15:0] m3_a;
   logic signed [16:0] m3_b;
+  logic signed [29:0] m0_addend;
+  logic signed [29:0] m1_addend;
+  logic signed [29:0] m2_addend;
+  logic signed [29:0] m3_addend;
   logic signed [33:0] m0_product;
   logic signed [33:0] m1_product;
   logic signed [32:0] m2_product;
@@ -669,9 +738,10 @@ module sce_tracker (
   logic signed [16:0] error_i;
   logic signed [16:0] error_q;
 
-  // P00p T and P01p T stay within 2^30 in magnitude
-  assign gain_k0 = round_gain(m0_product[30:0], pilot_exponent);
-  assign gain_k1 = round_gain(m1_product[30:0], pilot_exponent);
+  // P00p T and P01p T with their rounding constants stay within 2^30 in
+  // magnitude. The sign of each gain is that of its product.
+  assign gain_k0 = limit_gain(m0_product[31:0], k0_select, k0_mask);
+  assign gain_k1 = limit_gain(m1_product[31:0], k1_select, k1_mask);
   assign error_i = 17'(signed'({pilot_z_i, 4'd0})) - 17'(pilot_h_i);
   assign error_q = 17'(signed'({pilot_z_q, 4'd0})) - 17'(pilot_h_q);
 
@@ -754,6 +824,23 @@ module sce_tracker (
     end
   end
 
+  // The rounding constant of each product, and Hp or Dp times 2^14 for the
+  // update, are added in the multipliers' sums, so that the stage after a
+  // product only shifts and saturates.
+  always_ff @(posedge m01_a_clock) begin
+    if (pilot_stage[1]) begin
+      // P00p is clamped at zero, so only P01p T can be negative
+      m0_addend <= 30'(gain_select);
+      m1_addend <= predict_entry.p01[15] ? 30'(gain_below) : 30'(gain_select);
+    end else if (pilot_stage[3]) begin
+      m0_addend <= update_addend(pilot_h_i, m0_product[33] ^ error_i[16]);
+      m1_addend <= update_addend(pilot_h_q, m0_product[33] ^ error_q[16]);
+    end else begin
+      m0_addend <= 30'sd0;
+      m1_addend <= 30'sd0;
+    end
+  end
+
   always_ff @(posedge m01_b_clock) begin
     if (pilot_stage[1]) begin
       m0_b <= 17'(signed'({1'b0, gain_reciprocal}));
@@ -784,6 +871,16 @@ module sce_tracker (
     end
   end
 
+  always_ff @(posedge m2_b_clock) begin
+    if (pilot_stage[3]) begin
+      m2_addend <= update_addend(pilot_d_i, m1_product[33] ^ error_i[16]);
+      m3_addend <= update_addend(pilot_d_q, m1_product[33] ^ error_q[16]);
+    end else begin
+      m2_addend <= 30'sd0;
+      m3_addend <= 30'sd0;
+    end
+  end
+
   always_ff @(posedge m3_b_clock) begin
     if (pilot_stage[3]) begin
       m3_b <= error_q;
@@ -796,23 +893,24 @@ module sce_tracker (
 
   // products, straight into registers
   always_ff @(posedge m01_product_clock) begin
-    m0_product <= m0_a * m0_b;
-    m1_product <= m1_a * m1_b;
+    m0_product <= m0_a * m0_b + 34'(m0_addend);
+    m1_product <= m1_a * m1_b + 34'(m1_addend);
   end
 
   always_ff @(posedge m2_product_clock) begin
-    m2_product <= m2_a * m2_b;
+    m2_product <= m2_a * m2_b + 33'(m2_addend);
   end
 
   always_ff @(posedge m3_product_clock) begin
-    m3_product <= m3_a * m3_b;
+    m3_product <= m3_a * m3_b + 33'(m3_addend);
   end
 
-  // stage 5: H' and D'
-  assign updated_h_i = saturate(21'(pilot_h_i) + 21'(round14(m0_product)));
-  assign updated_h_q = saturate(21'(pilot_h_q) + 21'(round14(m1_product)));
-  assign updated_d_i = saturate(21'(pilot_d_i) + 21'(round14(34'(m2_product))));
-  assign updated_d_q = saturate(21'(pilot_d_q) + 21'(round14(34'(m3_product))));
+  // stage 5: H' and D', from products that hold Hp + rnd(K0 e, 14) and
+  // Dp + rnd(K1 e, 14) above bit 14
+  assign updated_h_i = saturate(21'(signed'(m0_product[33:14])));
+  assign updated_h_q = saturate(21'(signed'(m1_product[33:14])));
+  assign updated_d_i = saturate(21'(signed'(m2_product[32:14])));
+  assign updated_d_q = saturate(21'(signed'(m3_product[32:14])));
 
   // stage 6: v, P11' and P00'
   logic               power_clock;
@@ -854,8 +952,13 @@ module sce_tracker (
   logic signed [15:0] late_h_i;
   logic signed [15:0] late_h_q;
 
-  assign late_h_i = saturate(21'(late_stored.h_i) + 21'(late_stored.d_i));
-  assign late_h_q = saturate(21'(late_stored.h_q) + 21'(late_stored.d_q));
+  logic signed [15:0] late_d_i;
+  logic signed [15:0] late_d_q;
+
+  assign late_h_i = late_initial ? 16'sd0 : late_sum_h_i[late_group];
+  assign late_h_q = late_initial ? 16'sd0 : late_sum_h_q[late_group];
+  assign late_d_i = late_initial ? 16'sd0 : captured[late_group].d_i;
+  assign late_d_q = late_initial ? 16'sd0 : captured[late_group].d_q;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -878,8 +981,8 @@ module sce_tracker (
     end else begin
       grid_h_i <= late_h_i;
       grid_h_q <= late_h_q;
-      grid_d_i <= late_stored.d_i;
-      grid_d_q <= late_stored.d_q;
+      grid_d_i <= late_d_i;
+      grid_d_q <= late_d_q;
     end
   end
 

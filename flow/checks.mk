@@ -1,0 +1,25 @@
+# the project's own checks of targets that sign-off does not measure
+CHECKS_WORK ?= $(CURDIR)/build/checks
+CHECKS_NETLIST ?= $(CURDIR)/build/flow/results/ihp-sg13g2/scorpius_ce/base/1_2_yosys.v
+CHECKS_SDC ?= $(CURDIR)/constraints/scorpius_ce_func.sdc
+CHECKS_SPEF ?=
+CHECKS_CORNER ?= typ
+CHECKS_CPUS ?= 6-9
+CHECKS_RUN = taskset -c $(CHECKS_CPUS) python3
+
+.PHONY: xcheck power gated
+
+# four-state simulation of the RTL after both resets
+xcheck:
+	$(CHECKS_RUN) scripts/xcheck.py --build $(CHECKS_WORK)/xcheck
+
+# standard-cell power of the workload windows; set CHECKS_NETLIST and
+# CHECKS_SPEF to the routed netlist and its parasitics once they exist
+power:
+	$(CHECKS_RUN) scripts/power_windows.py --netlist $(CHECKS_NETLIST) --sdc $(CHECKS_SDC) \
+	  $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --corner $(CHECKS_CORNER) --build $(CHECKS_WORK)/power
+
+# share of flip-flops behind clock gates
+gated:
+	$(CHECKS_RUN) scripts/gated_flops.py $(CHECKS_NETLIST) --corner $(CHECKS_CORNER) \
+	  --report $(CHECKS_WORK)/gated/ungated_flops.txt

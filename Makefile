@@ -1,0 +1,71 @@
+# physical flow: OpenROAD-flow-scripts with the project's settings in flow/
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+FLOW_VARIANT ?= base
+FLOW_CORES ?= 6
+FLOW_CPUS ?= 0-5
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
+export FLOW_DIR = $(CURDIR)/flow
+export MACRO_VIEWS = $(FLOW_WORK)/macro_views
+MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
+MACRO_LIBS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(MACRO_VIEWS)/$(MACRO)_$(corner).lib)
+OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -exit -threads $(FLOW_CORES)
+
+.PHONY: synth floorplan place cts grt flow-report ci-flow ci-early ci-floorplan check-floorplan
+
+# The macro's Liberty gives A_DOUT's max_capacitance in farads (6.4e-14) where
+# the library's unit is the picofarad, which stops the resizer (RSZ-0169). The
+# flow reads copies with the intended 0.064 pF.
+$(MACRO_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(MACRO_VIEWS)
+	grep -q 'max_capacitance  : "6.4e-14"' $<
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+synth: $(MACRO_LIBS)
+	$(ORFS) synth
+	python3 flow/cell_count.py $(FLOW_RESULTS)/1_2_yosys.v \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  | tee $(FLOW_REPORTS)/cell_count.txt
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) STAGE=5_1_grt \
+	  $(OPENROAD) flow/report.tcl | tee $(FLOW_REPORTS)/timing_5_1_grt.txt
+
+flow-report:
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) STAGE=$(STAGE) \
+	  $(OPENROAD) flow/report.tcl | tee $(FLOW_REPORTS)/timing_$(STAGE).txt
+
+# CI: through global placement, then the design's constraints, macros and supplies
+CI_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+ci-flow: synth
+	$(ORFS) 3_3_place_gp
+	RESULTS_DIR=$(FLOW_RESULTS) MODE=func $(OPENROAD) flow/ci_check.tcl
+	RESULTS_DIR=$(FLOW_RESULTS) MODE=scan_shift $(OPENROAD) flow/ci_check.tcl
+
+ci-early:
+	taskset -c $(FLOW_CPUS) signoff run signoff/scorpius_ce.toml --early $(CI_ODB)
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan FLOOR_ODB=$(CI_ODB)
+
+FLOOR_ODB ?= $(FLOW_RESULTS)/3_place.odb
+check-floorplan:
+	taskset -c $(FLOW_CPUS) openroad -no_init -exit -python scripts/check_floorplan.py \
+	  --odb $(FLOOR_ODB) --config flow/config.mk --synchronizers $(FLOW_RESULTS)/synchronizers.txt
+
+include flow/function.mk flow/checks.mk flow/units.mk

@@ -1,0 +1,81 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = scorpius_ce
+export DESIGN_NICKNAME = scorpius_ce
+export PLATFORM = ihp-sg13g2
+
+# libraries, with the macro's views at every corner (the Makefile writes the
+# macro's Liberty copies with A_DOUT's capacitance limit in the library's unit)
+export MACRO_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
+export MACRO_VIEWS ?= $(WORK_HOME)/macro_views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(MACRO_VIEWS)/$(MACRO_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(MACRO_VIEWS)/$(MACRO_NAME)_fast_1p32V_m55C.lib
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(MACRO_VIEWS)/$(MACRO_NAME)_slow_1p08V_125C.lib
+export LOAD_ADDITIONAL_FILES = 0
+
+# constraints: the functional mode, with the test controls left free so that
+# shift paths get their hold repair
+export SDC_FILE = $(PROJECT_DIR)/constraints/scorpius_ce_func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export SDC_TEST_CONTROLS = free
+
+# synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+
+# floorplan: the outline follows the synthesized cell area (buffers apart) at
+# 52% with the macros, over the core less the keep-out
+export CELL_AREA_UM2 ?= 908794
+export KEEPOUT_FRACTION = 0.30 0.35
+OUTLINE := $(shell python3 $(FLOW_DIR)/outline.py --cells $(CELL_AREA_UM2) \
+  --lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/$(MACRO_NAME).lef \
+  --utilization 0.52 --aspect 1.6 --keepout $(KEEPOUT_FRACTION))
+export DIE_AREA = $(wordlist 1,4,$(OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/io.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+
+# macros in three pairs around 105 um channels
+export MACRO_CHANNEL = 105
+export MACRO_PAIR_GAP = 7.56
+export MACRO_CORRIDOR = 120
+export CHANNEL_DENSITY = 30
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
+
+# placement, with the chains stitched by location after global placement
+export PLACE_DENSITY ?= 0.55
+export SCAN_STRIP_HEIGHT = 60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# clock tree: IHP's fanout limit of 8 binds leaves and root
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export MACRO_CLOCK_LEAD = 1.0
+export HOLD_SLACK_MARGIN = 0.05
+
+# global route finishes with its overflow reported, for the run records
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+
+# reports of our own; the stock ones never end where an input gates a clock
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,3 @@
+# setup repair ahead of legalization; the stock flow leaves it to the tree step
+estimate_parasitics -placement
+repair_timing_helper -setup

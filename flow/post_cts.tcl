@@ -1,0 +1,82 @@
+# port budgets follow the tree: read the constraints again with it built
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The tree builder hangs the macros' clock mux at the registers' depth. Its
+# core input is moved up the trunk, to the buffer that makes the macros lead
+# the registers' mean latency by MACRO_CLOCK_LEAD at the slow corner. Read
+# data then leaves early, and the write pins need few hold buffers. The lead
+# is twice the plan's 0.5 ns because the branch's long wires scale less than
+# its cells, so at the fast corner a 0.5 ns lead left the macros 0.75 ns late.
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+proc output_arrival { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+}
+
+set block [ord::get_db_block]
+set mux [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1" *clock_mux*]
+set mux_name [get_full_name $mux]
+set core_input [[sta::sta_to_db_inst $mux] findITerm A0]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_clock_pins [get_pins [$inst getName]/A_CLK]
+  }
+}
+set register_latency [mean_arrival [all_registers -clock clk -clock_pins]]
+set macro_latency [mean_arrival $macro_clock_pins]
+set input_arrival [get_property [get_pins $mux_name/A0] arrival_max_rise]
+set target [expr { $register_latency - $::env(MACRO_CLOCK_LEAD) - ($macro_latency - $input_arrival) }]
+
+# candidate taps: the nets up the trunk from the mux to the clock port
+set taps {}
+set net [$core_input getNet]
+while { $net ne "NULL" } {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq "NULL" } {
+    lappend taps [list $net 0.0]
+    break
+  }
+  if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+    break
+  }
+  lappend taps [list $net [output_arrival $driver]]
+  set net [[$driver findITerm A] getNet]
+}
+
+set best [lindex $taps 0]
+foreach tap $taps {
+  if { abs([lindex $tap 1] - $target) < abs([lindex $best 1] - $target) } {
+    set best $tap
+  }
+}
+utl::info FLW 730 [format "Macro clock: registers %.3f ns, macros %.3f ns, tap at %.3f ns for %.3f ns" \
+  $register_latency $macro_latency [lindex $best 1] $target]
+if { [lindex $best 0] ne [$core_input getNet] } {
+  $core_input disconnect
+  $core_input connect [lindex $best 0]
+  estimate_parasitics -placement
+  utl::info FLW 731 [format "Macro clock: macros now at %.3f ns" [mean_arrival $macro_clock_pins]]
+}
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,2 @@
+# rows stop short of the macros, leaving their pins free for access
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0

@@ -828,8 +828,10 @@ while ``bist_hold`` is high.
 A BIST command is registered at hclk edge m from the port when ``bist_en`` and
 ``bist_ready`` are both high. A command with ``bist_wen`` high is a write,
 one with only ``bist_ren`` high is a read, and one with neither does nothing.
-The macros named by ``bist_men`` are accessed at edge m + 1, and a read
-registers the OR of their data on ``bist_dout`` at edge m + 2.
+The macros named by ``bist_men`` are accessed at edge m + 1. At edge m + 2
+each memory group registers the OR of its own enabled macros' data beside
+them, and ``bist_dout`` is the OR of the three group registers. Only one
+64-bit bus a group then leaves the macros for the BIST pins.
 
 The BIST port's flip-flops take ``hresetn`` through a synchronizer, so that
 the macro gate enables change only at hclk edges. ``bist_ready`` itself is

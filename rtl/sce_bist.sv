@@ -20,12 +20,11 @@ module sce_bist (
   output logic        bist_write,
   output logic [8:0]  bist_address,
   output logic [63:0] bist_write_data,
-  input  logic [63:0] read_data_0,
-  input  logic [63:0] read_data_1,
-  input  logic [63:0] read_data_2,
-  input  logic [63:0] read_data_3,
-  input  logic [63:0] read_data_4,
-  input  logic [63:0] read_data_5
+  output logic [5:0]  read_macro,
+  output logic        read_load,
+  input  logic [63:0] group_read_data_0,
+  input  logic [63:0] group_read_data_1,
+  input  logic [63:0] group_read_data_2
 );
 
   logic request;
@@ -60,12 +59,11 @@ module sce_bist (
     .bist_write      (bist_write),
     .bist_address    (bist_address),
     .bist_write_data (bist_write_data),
-    .read_data_0     (read_data_0),
-    .read_data_1     (read_data_1),
-    .read_data_2     (read_data_2),
-    .read_data_3     (read_data_3),
-    .read_data_4     (read_data_4),
-    .read_data_5     (read_data_5)
+    .read_macro        (read_macro),
+    .read_load         (read_load),
+    .group_read_data_0 (group_read_data_0),
+    .group_read_data_1 (group_read_data_1),
+    .group_read_data_2 (group_read_data_2)
   );
 
   // bist_en itself stops bursts early, the port's request moves the macros

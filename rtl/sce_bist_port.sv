@@ -17,12 +17,11 @@ module sce_bist_port (
   output logic        bist_write,
   output logic [8:0]  bist_address,
   output logic [63:0] bist_write_data,
-  input  logic [63:0] read_data_0,
-  input  logic [63:0] read_data_1,
-  input  logic [63:0] read_data_2,
-  input  logic [63:0] read_data_3,
-  input  logic [63:0] read_data_4,
-  input  logic [63:0] read_data_5
+  output logic [5:0]  read_macro,
+  output logic        read_load,
+  input  logic [63:0] group_read_data_0,
+  input  logic [63:0] group_read_data_1,
+  input  logic [63:0] group_read_data_2
 );
 
   typedef enum logic [2:0] {
@@ -152,38 +151,18 @@ module sce_bist_port (
   end
 
   // read capture, one edge after the macro access
-  logic [5:0] read_macro;
-  logic       read_any;
-  logic       dout_clock;
-
+  // Each group registers its own macros' read data beside them, so that only
+  // one 64-bit bus a group crosses the block; bist_dout is their OR.
   always_ff @(posedge hclk) begin
     if (!fabric_running) begin
       read_macro <= 6'd0;
-      read_any   <= 1'b0;
+      read_load  <= 1'b0;
     end else begin
       read_macro <= bist_write ? 6'd0 : bist_enable;
-      read_any   <= !bist_write && (bist_enable != 6'd0);
+      read_load  <= !bist_write && (bist_enable != 6'd0);
     end
   end
 
-  sce_clock_gate u_dout_gate (
-    .clock       (hclk),
-    .enable      (read_any),
-    .test_enable (scan_en),
-    .gated_clock (dout_clock)
-  );
-
-  always_ff @(posedge dout_clock or negedge hresetn) begin
-    if (!hresetn) begin
-      bist_dout <= 64'd0;
-    end else begin
-      bist_dout <= (read_data_0 & {64{read_macro[0]}})
-                 | (read_data_1 & {64{read_macro[1]}})
-                 | (read_data_2 & {64{read_macro[2]}})
-                 | (read_data_3 & {64{read_macro[3]}})
-                 | (read_data_4 & {64{read_macro[4]}})
-                 | (read_data_5 & {64{read_macro[5]}});
-    end
-  end
+  assign bist_dout = group_read_data_0 | group_read_data_1 | group_read_data_2;
 
 endmodule

@@ -1,5 +1,7 @@
 module sce_sram_group (
   input  logic         clock,
+  input  logic         hclk,
+  input  logic         hresetn,
   input  logic         clock_macro,
   input  logic         reset_n,
   input  logic         test_enable,
@@ -17,9 +19,13 @@ module sce_sram_group (
   input  logic         bist_write,
   input  logic [8:0]   bist_address,
   input  logic [63:0]  bist_write_data,
-  output logic [63:0]  state_read_data,
-  output logic [63:0]  covariance_read_data
+  input  logic [1:0]   bist_read_select,
+  input  logic         bist_read_load,
+  output logic [63:0]  bist_read_data
 );
+
+  logic [63:0] state_read_data;
+  logic [63:0] covariance_read_data;
 
   // command register
   logic       core_enable;
@@ -108,6 +114,25 @@ module sce_sram_group (
   always_ff @(posedge capture_clock) begin
     state_data      <= state_read_data;
     covariance_data <= covariance_read_data;
+  end
+
+  // bist read capture on hclk, beside the macros
+  logic bist_capture_clock;
+
+  sce_clock_gate u_bist_capture_gate (
+    .clock       (hclk),
+    .enable      (bist_read_load),
+    .test_enable (test_enable),
+    .gated_clock (bist_capture_clock)
+  );
+
+  always_ff @(posedge bist_capture_clock or negedge hresetn) begin
+    if (!hresetn) begin
+      bist_read_data <= 64'd0;
+    end else begin
+      bist_read_data <= (state_read_data & {64{bist_read_select[0]}})
+                      | (covariance_read_data & {64{bist_read_select[1]}});
+    end
   end
 
 endmodule

@@ -127,12 +127,11 @@ module scorpius_ce #(
   logic        bist_write;
   logic [8:0]  bist_address;
   logic [63:0] bist_write_data;
-  logic [63:0] read_data_0;
-  logic [63:0] read_data_1;
-  logic [63:0] read_data_2;
-  logic [63:0] read_data_3;
-  logic [63:0] read_data_4;
-  logic [63:0] read_data_5;
+  logic [5:0]  read_macro;
+  logic        read_load;
+  logic [63:0] group_read_data_0;
+  logic [63:0] group_read_data_1;
+  logic [63:0] group_read_data_2;
 
   sce_bist u_bist (
     .clk             (clk),
@@ -156,12 +155,11 @@ module scorpius_ce #(
     .bist_write      (bist_write),
     .bist_address    (bist_address),
     .bist_write_data (bist_write_data),
-    .read_data_0     (read_data_0),
-    .read_data_1     (read_data_1),
-    .read_data_2     (read_data_2),
-    .read_data_3     (read_data_3),
-    .read_data_4     (read_data_4),
-    .read_data_5     (read_data_5)
+    .read_macro        (read_macro),
+    .read_load         (read_load),
+    .group_read_data_0 (group_read_data_0),
+    .group_read_data_1 (group_read_data_1),
+    .group_read_data_2 (group_read_data_2)
   );
 
   // pilot extractor
@@ -335,6 +333,8 @@ module scorpius_ce #(
 
   sce_sram_group u_group0 (
     .clock                (clk),
+    .hclk                 (hclk),
+    .hresetn              (hresetn),
     .clock_macro          (clock_macro),
     .reset_n              (core_reset_n),
     .test_enable          (scan_en),
@@ -350,12 +350,15 @@ module scorpius_ce #(
     .bist_write           (bist_write),
     .bist_address         (bist_address),
     .bist_write_data      (bist_write_data),
-    .state_read_data      (read_data_0),
-    .covariance_read_data (read_data_1)
+    .bist_read_select     (read_macro[1:0]),
+    .bist_read_load       (read_load),
+    .bist_read_data       (group_read_data_0)
   );
 
   sce_sram_group u_group1 (
     .clock                (clk),
+    .hclk                 (hclk),
+    .hresetn              (hresetn),
     .clock_macro          (clock_macro),
     .reset_n              (core_reset_n),
     .test_enable          (scan_en),
@@ -371,12 +374,15 @@ module scorpius_ce #(
     .bist_write           (bist_write),
     .bist_address         (bist_address),
     .bist_write_data      (bist_write_data),
-    .state_read_data      (read_data_2),
-    .covariance_read_data (read_data_3)
+    .bist_read_select     (read_macro[3:2]),
+    .bist_read_load       (read_load),
+    .bist_read_data       (group_read_data_1)
   );
 
   sce_sram_group u_group2 (
     .clock                (clk),
+    .hclk                 (hclk),
+    .hresetn              (hresetn),
     .clock_macro          (clock_macro),
     .reset_n              (core_reset_n),
     .test_enable          (scan_en),
@@ -392,8 +398,9 @@ module scorpius_ce #(
     .bist_write           (bist_write),
     .bist_address         (bist_address),
     .bist_write_data      (bist_write_data),
-    .state_read_data      (read_data_4),
-    .covariance_read_data (read_data_5)
+    .bist_read_select     (read_macro[5:4]),
+    .bist_read_load       (read_load),
+    .bist_read_data       (group_read_data_2)
   );
 
   // doppler estimator

@@ -26,6 +26,9 @@ module tb_bist;
   logic [8:0]  bist_address;
   logic [63:0] bist_write_data;
   logic [63:0] read_data [0:5];
+  logic [5:0]  read_macro;
+  logic        read_load;
+  logic [63:0] group_read [0:2];
   logic        clock_macro;
 
   logic [5:0]  core_enable;
@@ -41,9 +44,21 @@ module tb_bist;
     .bist_addr(bist_addr), .bist_din(bist_din), .bist_dout(bist_dout),
     .bist_hold(bist_hold), .core_idle(core_idle), .bist_select(bist_select), .bist_restart(bist_restart),
     .bist_enable(bist_enable), .bist_write(bist_write), .bist_address(bist_address), .bist_write_data(bist_write_data),
-    .read_data_0(read_data[0]), .read_data_1(read_data[1]), .read_data_2(read_data[2]),
-    .read_data_3(read_data[3]), .read_data_4(read_data[4]), .read_data_5(read_data[5])
+    .read_macro(read_macro), .read_load(read_load),
+    .group_read_data_0(group_read[0]), .group_read_data_1(group_read[1]), .group_read_data_2(group_read[2])
   );
+
+  // read registers of the three groups, as sce_sram_group holds them
+  for (genvar group = 0; group < 3; group++) begin : g_group_read
+    always_ff @(posedge hclk or negedge hresetn) begin
+      if (!hresetn) begin
+        group_read[group] <= 64'd0;
+      end else if (read_load) begin
+        group_read[group] <= (read_data[2 * group] & {64{read_macro[2 * group]}})
+                           | (read_data[2 * group + 1] & {64{read_macro[2 * group + 1]}});
+      end
+    end
+  end
 
   sce_clock_mux u_clock_mux (.clock_core(clk), .clock_bist(hclk), .select(bist_select), .clock_out(clock_macro));
 

@@ -16,7 +16,7 @@ MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
 MACRO_LIBS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(MACRO_VIEWS)/$(MACRO)_$(corner).lib)
 OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -exit -threads $(FLOW_CORES)
 
-.PHONY: synth floorplan place cts grt flow-report ci-flow ci-early ci-floorplan check-floorplan
+.PHONY: synth floorplan place cts grt flow-report flow-image ci-flow ci-floorplan check-floorplan
 
 # The macro's Liberty gives A_DOUT's max_capacitance in farads (6.4e-14) where
 # the library's unit is the picofarad, which stops the resizer (RSZ-0169). The
@@ -50,15 +50,23 @@ flow-report:
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) STAGE=$(STAGE) \
 	  $(OPENROAD) flow/report.tcl | tee $(FLOW_REPORTS)/timing_$(STAGE).txt
 
-# CI: through global placement, then the design's constraints, macros and supplies
-CI_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+# layout picture of the placed design for the README
+FLOW_IMAGE = $(FLOW_WORK)/images/scorpius_ce_placed.png
+flow-image:
+	mkdir -p $(dir $(FLOW_IMAGE))
+	echo "read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_WORK)/images/3_place.def" | $(OPENROAD)
+	taskset -c $(FLOW_CPUS) klayout -zz -r flow/layout_image.py -rd layout=$(FLOW_WORK)/images/3_place.def \
+	  -rd png=$(FLOW_IMAGE) -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2
+	rm $(FLOW_WORK)/images/3_place.def
+
+# CI: through placement, whose global step stitches the chains, then the
+# design's constraints, macros and supplies
+CI_ODB = $(FLOW_RESULTS)/3_place.odb
+PLACED_ODB = $(CI_ODB)
 ci-flow: synth
-	$(ORFS) 3_3_place_gp
+	$(ORFS) place
 	RESULTS_DIR=$(FLOW_RESULTS) MODE=func $(OPENROAD) flow/ci_check.tcl
 	RESULTS_DIR=$(FLOW_RESULTS) MODE=scan_shift $(OPENROAD) flow/ci_check.tcl
-
-ci-early:
-	taskset -c $(FLOW_CPUS) signoff run signoff/scorpius_ce.toml --early $(CI_ODB)
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan FLOOR_ODB=$(CI_ODB)

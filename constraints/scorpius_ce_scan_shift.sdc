@@ -55,6 +55,8 @@ set_load 0.020 [get_ports scan_out*]
 set_case_analysis 1 [get_ports test_mode]
 # scan flip-flops shift and the clock gates stay open
 set_case_analysis 1 [get_ports scan_en]
+# the tester holds the core reset inactive while the chains shift
+set_case_analysis 1 [get_ports rst_n]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
@@ -97,18 +99,10 @@ set_output_delay {*}$fabric -min 0.0 $bus_outputs
 set_input_delay {*}$fabric -max 9.0 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
 
-# core reset
-# With test_mode high, rst_n reaches every core flip-flop's reset directly. The
-# tester holds it during shift, so half the shift period bounds it.
-# assertion within half the shift period
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
-# release has no hold relation to any clock
-set_false_path -hold -from [get_ports rst_n]
-
 # clock domain crossings
 # No chain mixes clocks, so the paths between clk and hclk here are the
-# functional crossings and hresetn, which the bypassed synchronizer hands to
-# clk flip-flops directly. Both are static while shifting.
+# functional crossings and hresetn, which the bypassed synchronizers hand to
+# the other domain's flip-flops directly. Both are static while shifting.
 # core to fabric, within half the shift period
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks $core_clocks] -to [get_clocks $fabric_clocks]
 # core to fabric, no hold relation between asynchronous clocks

@@ -1,3 +1,6 @@
 # setup repair ahead of legalization; the stock flow leaves it to the tree step
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# supplies of the buffers that repair added
+global_connect

@@ -80,3 +80,6 @@ if { [lindex $best 0] ne [$core_input getNet] } {
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# supplies of the tree, hold and repair buffers
+global_connect

@@ -7,3 +7,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     $blockage setSoft
   }
 }
+
+# supplies of the port and repair buffers and of the scan output buffers
+global_connect

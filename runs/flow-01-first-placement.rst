@@ -105,3 +105,24 @@ What followed: a partial blockage (30%) over the channels, which leaves room
 for the read and write registers at the pins, and an early tap of the macros'
 clock mux on the trunk (``flow/post_cts.tcl``), both in flow-03. Detailed
 routing, DRC and extraction were not run.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` passed on the placed database of flow-02 and
+was seen to fail on two bad inputs made from it: a copy of the settings with
+``MACRO_CHANNEL = 70``, and a copy of the database with the lower macro of
+u_group1 turned to R0::
+
+   FAIL  u_group0: channel as set  107.3 um, setting 70.0
+   FLOORPLAN FAIL
+
+   FAIL  u_group1: lower macro mirrored, upper not  R0 R0
+   FAIL  u_group1: channel as set  -84.1 um, setting 105.0
+   FAIL  every macro supply stripe crossed by a strap  1200 stripes, 58 uncrossed u_group1.u_covariance.u_macro/VDD! at x 787.0
+   FLOORPLAN FAIL
+
+Its first version counted the nets at the macro pins as found, so that a net
+which the resizer had split into one per macro counted twice (402 nets for
+u_group1 after placement). It now follows each input back through buffers
+to its source, and counts 348 nets for each pair at every stage.

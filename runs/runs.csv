@@ -9,3 +9,9 @@ flow-03,TAPS 3,4_cts,-0.09,-0.10,0.04,n/a,n/a,1261219,early macro tap (0.44 ns l
 flow-03,TAPS 3,5_1_grt,n/a,n/a,n/a,not converged,n/a,n/a,read registers and BIST read logic pulled south of the column; A_DOUT crosses the lower macro
 flow-04,TAPS 3,4_cts,-0.51,-1.38,0.01,n/a,n/a,1264436,region membership set without a group; placer ignored it for most cells; 2627 hold buffers
 flow-04,TAPS 3,5_1_grt,n/a,n/a,n/a,not converged,n/a,n/a,stopped at iteration 13
+flow-05,TAPS 3,3_place,0.00,0.00,n/a,n/a,n/a,1105547,macros 0.92 ns ahead at slow; partial channel blockage soft after global placement
+flow-05,TAPS 3,4_cts,-0.08,-0.08,0.04,n/a,n/a,1245087,1551 hold buffers; worst path fft_valid to u_pilot.early_position
+flow-05,TAPS 3,5_1_grt,n/a,n/a,n/a,13005 (5000 gcells),n/a,n/a,after 20 iterations; 10092 over the macros and 1327 in the channels; not converged
+flow-06,BIST read registered per group,3_place,-0.00,-0.00,n/a,n/a,n/a,1113966,69349 cells without buffers; ci_check and check_floorplan pass; signoff --early PARTIAL
+flow-06,BIST read registered per group,4_cts,-0.082,-0.35,0.05,n/a,n/a,1255832,1467 hold buffers; macros 0.98 ns ahead at slow; worst u_slope.round_k to slope_s_q
+flow-06,BIST read registered per group,5_1_grt,n/a,n/a,n/a,10201 (4934 gcells),n/a,n/a,after 20 iterations; 8075 over the macros and 1109 in the channels; stopped

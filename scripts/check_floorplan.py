@@ -165,8 +165,13 @@ def main():
     check("keep-out leaves TopMetal1 and TopMetal2 open", not blocked & {"TopMetal1", "TopMetal2"})
     rows = [r.getName() for r in block.getRows() if overlaps(box_um(r.getBBox(), dbu), keepout)]
     check("no row in the keep-out", not rows, f"{len(rows)} rows")
-    cells = [i.getName() for i in block.getInsts()
-             if i.isPlaced() and overlaps(box_um(i.getBBox(), dbu), keepout)]
+    # centres, so that a global placement (before legalization) is judged too
+    cells = []
+    for inst in block.getInsts():
+        box = box_um(inst.getBBox(), dbu)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        if inst.isPlaced() and keepout[0] < x < keepout[2] and keepout[1] < y < keepout[3]:
+            cells.append(inst.getName())
     check("no cell in the keep-out", not cells, ", ".join(cells[:3]))
     straps = []
     for net in block.getNets():

@@ -15,3 +15,9 @@ flow-05,TAPS 3,5_1_grt,n/a,n/a,n/a,13005 (5000 gcells),n/a,n/a,after 20 iteratio
 flow-06,BIST read registered per group,3_place,-0.00,-0.00,n/a,n/a,n/a,1113966,69349 cells without buffers; ci_check and check_floorplan pass; signoff --early PARTIAL
 flow-06,BIST read registered per group,4_cts,-0.082,-0.35,0.05,n/a,n/a,1255832,1467 hold buffers; macros 0.98 ns ahead at slow; worst u_slope.round_k to slope_s_q
 flow-06,BIST read registered per group,5_1_grt,n/a,n/a,n/a,10201 (4934 gcells),n/a,n/a,after 20 iterations; 8075 over the macros and 1109 in the channels; stopped
+timing-01,rounding folded into the products,3_place,-0.04,-0.04,n/a,n/a,n/a,n/a,own copy of the flow; 145 violating endpoints before the RTL fixes and 1 after
+booth-01,BIST read registered per group,1_synth,n/a,n/a,n/a,n/a,n/a,820248,Booth multipliers: 58713 cells against 69349; not adopted
+booth-01,BIST read registered per group,4_cts,-0.84,-312.2,n/a,n/a,n/a,n/a,during repair; tracker m1 product stage slower with Booth; stopped
+flow-07,BIST read registered per group,3_place,-0.07,-0.14,n/a,n/a,n/a,n/a,1011 group flip-flops placed FIRM in their channels
+flow-07,BIST read registered per group,4_cts,-0.04,-0.07,0.03,n/a,n/a,n/a,2306 hold buffers
+flow-07,BIST read registered per group,5_1_grt,n/a,n/a,n/a,10336 (8423 gcells),n/a,n/a,after 10 iterations; vertical over the column; captured buses to a tracker south of the column; stopped at 15

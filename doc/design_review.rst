@@ -11,105 +11,125 @@ function in ``model/test_model.py``, and flow runs by their record in
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 30 7 25 18 15
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - A 70 um channel between two macros has 332 horizontal tracks on Metal3 and Metal5 for about 350 signals of one pair, and the middle channel would also carry the FFT wires.
      - high
      - Channels sized from their wire count at 70% of the Metal3 and Metal5 tracks (about 105 um), and the FFT pins placed below the column so that no input wire uses a channel.
      - global route of the placed design with no overflow, congestion map in its run record
+     - open: 1,109 overflowing tracks in the channels and 8,075 over the macros (flow-06), see the runs record
    * - R2
      - Three pairs with 105 um channels make a column of about 1,500 um, taller than the 1,420 um core.
      - high
      - Two pairs in a north-west column and the third pair on the south edge beyond a 120 um corridor, with the registers and AHB pins east of it.
      - ``scripts/check_floorplan.py`` in CI and the placed layout picture
+     - passes (flow-06 and flow-07)
    * - R3
      - The macro's Liberty times A_DOUT only from A_CLK, so a BIST read clocked by hclk shows as a false clk to hclk crossing, or goes untimed.
      - high
      - One clock multiplexer (clk in function, hclk in BIST) ahead of each macro's gate drives both macro clocks, with logically exclusive branches, and bist_dout is registered on hclk beside the memories.
-     - sign-off timing of the bist_ ports in func, and ``test=bist``
+     - sign-off timing of the ``bist_`` ports in func, and ``test=bist``
+     - bench passes; sign-off timing not run yet
    * - R4
      - bist_en switched A_BIST_EN on hclk while the core still accessed the macros, and after BIST the macros held test patterns that read as negative covariance.
      - high
      - Entry and exit sequenced in the clk domain with accesses finished and macro clocks stopped, bist_ready returned at the port, and the end of BIST a restart.
      - ``test=bist``
+     - passes
    * - R5
      - rst_n alone left the core with a stale last-seen toggle, so it ran defaults while the registers read back the programmed mode. hresetn in a transfer's capture window gave a torn word. Writes were accepted while the core was in reset.
      - high
      - Either reset clears both ends of every handshake, the fabric side sends the whole configuration after the later release, core-backed registers answer ERROR while the core is in reset, and each reset lasts at least three hclk periods.
      - ``test=reset_core``, ``test=reset_fabric``, ``test=reset_both``
+     - passes
    * - R6
      - A synchronized hresetn release lost a transfer in the first hclk cycle after the fabric's release.
      - high
      - Bus-facing flip-flops take hresetn directly, with recovery and removal timed from the port. Only the path into clk is synchronized.
      - ``test=registers``
+     - passes
    * - R7
      - Entry 0 of a burst has no earlier carrier to trigger its read, so its gain arrives after its pilot and lengthens the latency.
      - high
      - Entries 0 to 2 are in different groups and are read together right after the first carrier. The specification's pipeline schedule shows that the late gain of entry 0 never limits an output.
      - latency of every carrier in every bench run, at the minimum gap and in both modes
+     - passes, every carrier at 32 cycles
    * - R8
      - A setting applied between bursts reached the last carriers of the previous burst, which were still in the pipeline, and a change to 4K removed their band-edge clamp.
      - medium
      - The configuration is sampled with each burst's first carrier and travels with the burst.
      - ``test=config_change``, bit-exact against the model
+     - passes
    * - R9
      - Four predictions after a restart from P = diag(4096, 4096) saturated P00 and gave a negative P11, and the filter diverged.
      - medium
      - P_INIT = 1024 and the largest process noise (1024, 256) keep P00 at most 25,088 after four predictions. P00 and P11 are clamped at zero and S at one.
      - ``test_r9_worst_case_predictions_do_not_saturate``, ``test=restart_noise``
+     - passes
    * - R10
      - Updating P11 from the already updated P01 gives 0.75 where the filter needs 0.5.
      - medium
      - Every right-hand P of the update is the predicted value.
      - ``test_r10_update_uses_predicted_covariance``
+     - passes
    * - R11
      - The window p - TAPS/2 + 1 to p + TAPS/2 used the wrong number of positions for odd TAPS.
      - medium
      - The window runs from p - floor((TAPS - 1) / 2) to p + floor(TAPS / 2), and the look-ahead is 1 + 3 floor(TAPS / 2).
      - ``test_r11_window_uses_taps_positions``
+     - passes
    * - R12
      - Supply straps at one end of a macro leave most of its VDD! stripes unconnected.
      - medium
      - Metal5 straps across each macro's full width, with a VDD! and VSS! pair inside the pin-edge band and VDDARRAY! and VSS! straps above it.
      - sign-off grid and ir checks, and the strap check in ``scripts/check_floorplan.py``
+     - the floorplan check passes; sign-off grid and ir not run yet
    * - R13
      - The unit plan summed to 32,000 cells and left out the hold buffers at the macro inputs and the tie cells.
      - low
      - The plan sums to 31,000 synthesized cells, with hold and tie cells counted apart. TAPS is set from the first synthesis.
      - cell count by unit in the first synthesis record in ``runs/``
+     - recorded in runs/flow-01-first-placement.rst: 69,349 cells, so TAPS is 3
    * - S1
      - After rst_n alone, a burst offered between the core's release and the arrival of the resent configuration ran with the core's reset values.
      - high
      - fft_ready stays low after a core reset until the configuration sent after the release has been loaded.
      - ``test=reset_core``, burst offered at the first cycle of fft_ready
+     - passes
    * - S2
      - A static channel at 5 dB C/N gives C / E of about 0.85, the same as a fast-moving channel, so noise selected high process noise.
      - medium
      - E has the pilots' noise power removed with the per-position noise estimate R, which excludes the prediction error. Only pilots of entries that have had an update are accumulated, the slope starts with a small variance, and the first eight symbols after a restart give index 0.
      - ``test_static_low_snr_keeps_doppler_index_low``, ``test=static_noise``
+     - passes
    * - S3
      - hresetn during a configuration transfer cleared the crossing word bit by bit while the core captured it, loading a torn word.
      - high
      - The crossing word is held in registers that hresetn does not clear asynchronously, and each handshake end takes the other domain's reset through a synchronizer.
      - ``test=reset_fabric``, and the unit bench ``tests/units/tb_regs.sv`` (each reset swept every 0.5 ns across a transfer, no torn word at the core)
+     - passes
    * - S4
      - The macro clock gates switched from clk while clocked by hclk, so a short pulse could reach the macros at BIST entry or exit.
      - high
      - Each gate's enable comes from the domain of the selected clock, and the multiplexer switches only after that domain acknowledges the gate closed.
      - ``test=bist``, and the unit bench ``tests/units/tb_bist.sv`` (no macro clock phase under 4.2 ns, resets swept through entry and exit)
+     - passes
    * - D1
      - The Doppler index of a symbol cannot reach the predictions of the next symbol, whose first entries are read in the gap before the last pilots of the symbol are accumulated.
      - medium
      - The index of symbol l sets the process noise of symbol l + 2, as the specification states.
      - ``test_doppler_index_delay``, and every bench run, bit-exact
+     - passes
    * - D2
      - On a static channel at 25 dB the noise estimate fell to one LSB while the covariance decayed to zero, so S was one, K1 saturated and the estimate ran into saturation for good.
      - high
      - R has a floor of 16.
      - ``test_static_channel_tracking_does_not_diverge``
+     - passes

@@ -62,7 +62,6 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
 # placement, with the chains stitched by location after global placement
 export PLACE_DENSITY ?= 0.55
 export SCAN_STRIP_HEIGHT = 60
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_start.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 

@@ -23,10 +23,10 @@ after ten extra iterations, summed in tiles of 250 um::
    horizontal congestion 1,544 gcells, overflow 2,622
    most used nets over the column: covariance_data_0[*] and their repair buffers
 
-flow-08 keeps the channel placement and holds the tracker and the Doppler
+flow-08 kept the channel placement and held the tracker and the Doppler
 estimator (22,770 cells) to an inclusive region east of the column, north of
-the third pair and west of the keep-out (``flow/tracker_region.tcl``), so that
-the captured buses leave through the channel mouths towards their consumer.
+the third pair and west of the keep-out, so that the captured buses would leave
+through the channel mouths towards their consumer.
 
 Results
 -------
@@ -53,10 +53,31 @@ uncertainty, from ``make flow-report``.
      - 2,306
      - 10,336 after 10 iterations, mostly over the column; stopped at 15
    * - flow-08
-     - FLOW08_PLACED
-     - FLOW08_CTS
-     - FLOW08_HOLD
-     - FLOW08_GRT
+     - -2.64 / -439 during repair, stopped
+     - not reached
+     - not reached
+     - not reached
+
+Because flow-07 and flow-08 stopped at different points, the three globally
+placed databases were routed again alike (``global_route`` with the flow's
+layer settings, 15 congestion iterations, before any repair), to compare the
+overflow. Column means the macro column and its channels::
+
+   flow-06   6,788 tracks   column 3,905   third pair 2,125   elsewhere   758
+   flow-07   7,606 tracks   column 6,492   third pair   861   elsewhere   253
+   flow-08  12,761 tracks   column 9,613   third pair   109   elsewhere 3,039
+
+Neither change helped. Fixing the registers in the channels moved the
+overflow from A_DOUT to the captured buses and raised it over the column, and
+the region pulled the tracker away from the registers that feed it, which
+cost 2.6 ns of slack during repair and doubled the overflow. Both were taken
+out of the flow again, which stays at the settings of flow-06. The overflow
+is set by the column as such: every bus between the column's channels and the
+logic south or east of it must leave through the two mouths on the east side
+and the corridor, and the column gives no vertical track over its 990 um.
+The next attempt is a floorplan change to be reviewed, such as turning the
+column's pairs so that their channels open towards the tracker, or a wider
+corridor, rather than another placement setting.
 
 The channel registers raised the hold buffers from 1,467 to 2,306: with the
 registers right at the pins the write data no longer has the wire delay that

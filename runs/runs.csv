@@ -21,3 +21,7 @@ booth-01,BIST read registered per group,4_cts,-0.84,-312.2,n/a,n/a,n/a,n/a,durin
 flow-07,BIST read registered per group,3_place,-0.07,-0.14,n/a,n/a,n/a,n/a,1011 group flip-flops placed FIRM in their channels
 flow-07,BIST read registered per group,4_cts,-0.04,-0.07,0.03,n/a,n/a,n/a,2306 hold buffers
 flow-07,BIST read registered per group,5_1_grt,n/a,n/a,n/a,10336 (8423 gcells),n/a,n/a,after 10 iterations; vertical over the column; captured buses to a tracker south of the column; stopped at 15
+flow-08,BIST read registered per group,3_place,-2.64,-439,n/a,n/a,n/a,n/a,tracker and Doppler estimator held to a region between the channel mouths; repair stuck; stopped
+judge-06,BIST read registered per group,3_3_place_gp,n/a,n/a,n/a,6788,n/a,n/a,global route of the globally placed database; column 3905 and third pair 2125
+judge-07,BIST read registered per group,3_3_place_gp,n/a,n/a,n/a,7606,n/a,n/a,as judge-06 on flow-07; column 6492
+judge-08,BIST read registered per group,3_3_place_gp,n/a,n/a,n/a,12761,n/a,n/a,as judge-06 on flow-08; column 9613

@@ -9,9 +9,9 @@ the equalizer exactly 32 cycles after it arrived. It is one flat block on IHP
 SG13G2 with a 117.5 MHz core clock, a 50 MHz AHB-Lite fabric clock and six
 512x64 single-port SRAMs.
 
-![Placed design, run flow-07](doc/images/placed.png)
+![Placed design, run flow-06](doc/images/placed.png)
 
-The picture is the placed design of run flow-07: two macro pairs in the
+The picture is the placed design of run flow-06: two macro pairs in the
 north-west column, the third pair on the south edge beyond the corridor, the
 PLL keep-out at the north-east corner, and the standard cells around them.
 
@@ -54,7 +54,9 @@ Open items, each also in `signoff/pending` or in the table above:
 - Global routing does not converge. Most overflow is vertical over the macro
   column, where the macros leave no vertical track: buses between the column's
   channels and the logic south of the column are routed straight across the
-  macros (runs/flow-07-channel-registers.rst).
+  macros. Registers fixed in the channels (flow-07) and a region for the
+  tracker (flow-08) did not help (runs/flow-07-channel-registers.rst), and the
+  flow stays at the settings of flow-06.
 - The design has 69,349 cells against a plan of 31,000 and a ceiling of
   62,000. The interpolator, tracker and slope normalizer are each two to five
   times their planned size.

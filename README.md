@@ -29,9 +29,9 @@ global routing still overflows over the macro column (see Status).
 | Mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (open), control passes | same |
 | Core clock, setup, slow corner | 8.51 ns, WNS no worse than -0.43 ns placed | placed WNS 0.00 ns, after the tree -0.08 ns | flow-06 |
 | Global route | no overflow | 10,201 overflowing tracks, 8,075 over the macros | flow-06 |
-| Idle power | at most 15% of full load | 6.48% (estimate) | `make power`, synthesized netlist of flow-06 |
-| One-branch 2K power | at most 60% of full load | 53.88% (estimate) | same |
-| Flip-flops behind clock gates | at least 90% | 95.39% | `make gated`, same netlist |
+| Idle power | at most 15% of full load | 6.49% (estimate), 2.45 of 37.77 mW | `make power`, synthesized netlist of flow-06, typical corner |
+| One-branch 2K power | at most 60% of full load | 53.89% (estimate), 20.35 mW | same |
+| Flip-flops behind clock gates | at least 90% | 95.48% | `make gated`, same netlist |
 | Cells | about 31,000 planned, 62,000 ceiling | 69,349 without ABC buffers (917,166 um2) | flow-06 synthesis |
 | Outline | about 1.6:1, 52% starting utilization | die 2513.28 x 1572.48 um, core 2494.08 x 1557.36 um | flow-06 |
 | Hold at the fast corner, IR drop, DRC, LVS, antennas | sign-off | not run | |

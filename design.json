@@ -46,7 +46,8 @@
       "+test=reset_fabric +seed=2",
       "+test=reset_both +seed=3",
       "+test=restart_noise",
-      "+test=static_noise"
+      "+test=static_noise",
+      "+test=numeric_edges"
     ]
   },
   "spec": "doc/spec.rst",

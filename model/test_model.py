@@ -320,6 +320,56 @@ def test_static_channel_tracking_does_not_diverge():
     assert band_snr > 15 and worst < 1, f"estimate SNR {band_snr:.1f} dB, worst error {worst:.1f}"
 
 
+# numeric edges
+
+def test_gain_above_one_leaves_p00p_clamped():
+    # position 0 of the one-carrier bursts, on zero input and zero process noise
+    entry = model.INITIAL
+    for symbol in cases.CLAMP_SYMBOLS:
+        predicted = model.predict(entry, 0, 0)
+        if symbol == 0:
+            result = model.update(predicted, 0, 0)
+            entry = result.updated
+        else:
+            entry = predicted
+    assert (result.S, result.K0) == (9501, 16407)
+    assert (entry.p00, entry.p01, entry.p11, entry.r) == (0, -1, 0, model.R_MIN)
+    assert entry.p00 + 2 * entry.p01 + entry.p11 == -2
+
+    # S takes R alone once P00p has clamped
+    predicted = model.predict(entry, 0, 0)
+    assert predicted.p00 == 0 and predicted.p01 == -1
+    result = model.update(predicted, 16 * 1535, -16 * 1535)
+    assert result.S == entry.r
+    assert (result.K0, result.K1) == (0, -1024)
+    assert (result.updated.d_i, result.updated.d_q) == (-1535, 1535)
+
+
+def test_numeric_edges_case_keeps_its_edges():
+    result = model.run_stimulus(cases.build("numeric_edges").words(), trace=True)
+    first = len(cases.CLAMP_SYMBOLS) + 3
+
+    clamped = [record for burst in result.bursts for record in burst.entries
+               if record.pilot
+               and record.read.p00 + 2 * record.read.p01 + record.read.p11 + burst.q_h < 0]
+    assert len(clamped) == 1
+    assert clamped[0].update.S == clamped[0].read.r
+    assert clamped[0].update.e_i != 0
+
+    # 256 C just below one threshold in symbol 8 and just above one in symbol 9
+    below = cases.threshold_margins(result.bursts[first + 8].C, result.bursts[first + 8].E)
+    above = cases.threshold_margins(result.bursts[first + 9].C, result.bursts[first + 9].E)
+    assert any(0 < margin <= 2 * cases.EDGE_MARGIN for margin in below)
+    assert any(-2 * cases.EDGE_MARGIN <= margin < 0 for margin in above)
+
+    last = result.bursts[first + cases.EDGE_SYMBOLS - 1]
+    assert last.multi_tap
+    s_i = [record.slope.s_i for record in last.entries]
+    products = cases.slope_products(last, s_i, range(last.p_last + 1))
+    assert all(last.carriers[k].s_i == model.rsat(sum(terms), 14, 16) for k, terms in products)
+    assert set().union(*(cases.tie_taps(terms) for _, terms in products)) == set(range(model.TAPS))
+
+
 # generated files
 
 def test_case_files_are_current(tmp_path):

@@ -1777,7 +1777,7 @@ module scorpius_ce_tb;
     join_none
     case (test_name)
       "workload": test_workload();
-      "mode4k", "config_change", "truncated", "restart_noise", "static_noise":
+      "mode4k", "config_change", "truncated", "restart_noise", "static_noise", "numeric_edges":
         test_case(test_name);
       "registers": test_registers();
       "bist": test_bist();

@@ -24,6 +24,12 @@ WINDOW_NAMES = {0: "full_load", 1: "one_branch", 2: "idle"}
 NO_WINDOW = 7
 SHORT_BURST = 360
 CONFIG_GAP = 100
+STATUS_READ_OFFSET = 150
+STATUS_READ_CARRIERS = 300
+STATUS_READ_GUARD = 40
+STATUS_MID_BURST_MASK = 0x67
+READY_BIT = 0x20
+END_STATUS = (1 << 40) - 1
 
 
 class Channel:
@@ -109,6 +115,36 @@ class Stimulus:
         return [line.encode() for line in self.lines]
 
 
+def status_value(status: dict[str, int]) -> int:
+    return (status["DOPPLER_INDEX"] | status["MULTI_TAP_B0"] << 3 | status["MULTI_TAP_B1"] << 4
+            | status["READY"] << 5 | status["BIST_ACTIVE"] << 6)
+
+
+def status_checks(stimulus: Stimulus, result: model.Result) -> list[tuple[int, int, int]]:
+    """(stimulus line, mask, expected STATUS) of every STATUS read of a case.
+
+    A long burst is read once its symbol start has crossed and before the next
+    symbol can start, so only the Doppler index, READY and BIST_ACTIVE are
+    fixed there. The read after the end of the case adds the interpolation
+    mode of each branch that the case played. The power windows get no read.
+    """
+    checks = []
+    for burst in result.bursts:
+        line = burst.cycle + STATUS_READ_OFFSET
+        if burst.k_last + 1 < STATUS_READ_CARRIERS or stimulus.lines[line].window != NO_WINDOW:
+            continue
+        # the bench serves one bus transfer at a time, and a read must not delay a write
+        nearby = stimulus.lines[line - STATUS_READ_GUARD:line + STATUS_READ_GUARD]
+        if any(other.strobe for other in nearby):
+            raise SystemExit(f"STATUS read at line {line} is next to a configuration write")
+        checks.append((line, STATUS_MID_BURST_MASK, burst.doppler_index | READY_BIT))
+    mask = STATUS_MID_BURST_MASK
+    for burst in result.bursts:
+        mask |= 0x08 << burst.branch
+    checks.append((len(stimulus.lines), mask, status_value(result.core.status()) & mask))
+    return checks
+
+
 def write_case(directory: str, name: str, stimulus: Stimulus, taps: int) -> model.Result:
     words = stimulus.words()
     result = model.run_stimulus(words, taps)
@@ -120,6 +156,11 @@ def write_case(directory: str, name: str, stimulus: Stimulus, taps: int) -> mode
     with open(os.path.join(directory, f"{name}.exp.hex"), "w") as handle:
         handle.write(HEADER + "\n")
         handle.write("\n".join(model.expected_lines(result.outputs)) + "\n")
+    with open(os.path.join(directory, f"{name}.status.hex"), "w") as handle:
+        handle.write(HEADER + "\n")
+        for line, mask, value in status_checks(stimulus, result):
+            handle.write(f"{line:06X}{mask:02X}{value:02X}\n")
+        handle.write(f"{END_STATUS:010X}\n")
     accepted = sum(1 for event in result.events if event.kind == "accepted")
     refused = sum(1 for event in result.events if event.kind == "refused")
     print(f"{name}: {len(words)} cycles, {len(result.outputs)} expected lines, "
@@ -278,10 +319,26 @@ def short_and_full(rng: random.Random, channel: Channel, snr_db: float, short: i
     return stimulus
 
 
+# Positions above hw[b] are read in their initial state, so the short bursts
+# leave positions 120 to 568 initial while the estimator warms up, and the
+# full symbols 10 to 13 then run at index 7. The positions with p mod 4 = 1 are
+# predicted four times from P_INIT at the largest process noise before their
+# first pilot, in symbol 13.
+FRESH_SHORT_SYMBOLS = 10
+FRESH_FULL_SYMBOLS = 5
+FRESH_RESTART_SYMBOL = 13
+FRESH_ROTATION_DEGREES = 30.0
+
+
 def restart_noise(rng: random.Random) -> Stimulus:
-    """High Doppler: twelve short symbols, three full ones, a restart written in the last."""
-    channel = Channel(rng, 2048, 4, 160, 25.0)
-    return short_and_full(rng, channel, 20.0, 12, 4, restart_at=14)
+    """Four predictions from the initial state at index 7, then a restart in mid-traffic."""
+    channel = Channel(rng, 2048, 4, 160, FRESH_ROTATION_DEGREES)
+    # every path turns by the full rotation, one way or the other, so that the
+    # strongest path cannot be nearly still and C / E stays well below 80 / 256
+    channel.taps = [(delay, gain, math.copysign(math.radians(FRESH_ROTATION_DEGREES), rotation))
+                    for delay, gain, rotation in channel.taps]
+    return short_and_full(rng, channel, 20.0, FRESH_SHORT_SYMBOLS, FRESH_FULL_SYMBOLS,
+                          restart_at=FRESH_RESTART_SYMBOL)
 
 
 def static_noise(rng: random.Random) -> Stimulus:

@@ -160,6 +160,49 @@ def test_coefficient_formula():
 
 # restarts and protocol
 
+def first_update_chains(result: model.Result) -> list[tuple[int, int, list]]:
+    """(burst, p, predictions) of every position updated for the first time after its initial state.
+
+    predictions holds (q_h, q_d, predicted entry) for each prediction since the
+    initial state was read, the one of the update included.
+    """
+    chains = {}
+    found = []
+    for burst in result.bursts:
+        for record in burst.entries:
+            key = (burst.branch, record.p)
+            if record.initial:
+                chains[key] = []
+            if key not in chains:
+                continue
+            chains[key].append((burst.q_h, burst.q_d, record.predicted))
+            if record.pilot:
+                found.append((burst.number, record.p, chains.pop(key)))
+    return found
+
+
+def fresh_at_largest_noise(path: str) -> list[tuple[int, int, list]]:
+    result = model.run_stimulus(model.read_hex(path), trace=True)
+    largest = (model.Q_H[-1], model.Q_D[-1])
+    return [(number, p, chain) for number, p, chain in first_update_chains(result)
+            if len(chain) == len(SPEC_PREDICTIONS)
+            and all((q_h, q_d) == largest for q_h, q_d, _ in chain)]
+
+
+def test_r9_restart_noise_case_reaches_four_predictions_at_largest_noise():
+    fresh = fresh_at_largest_noise(os.path.join(CASES_DIRECTORY, "restart_noise.stim.hex"))
+    assert len(fresh) >= 100, f"{len(fresh)} positions predicted four times at index 7"
+    for _, _, chain in fresh:
+        covariance = [(entry.p00, entry.p01, entry.p11) for _, _, entry in chain]
+        assert covariance == SPEC_PREDICTIONS
+
+
+def test_r9_four_prediction_search_rejects_a_case_without_them():
+    # the static channel never leaves index 0 and 1, so none of its positions qualifies
+    assert fresh_at_largest_noise(os.path.join(CASES_DIRECTORY, "static_noise.stim.hex")) == []
+
+
+
 def truncated_trace():
     stimulus = cases.build("truncated")
     return model.run_stimulus(stimulus.words(), trace=True)
@@ -375,7 +418,7 @@ def test_numeric_edges_case_keeps_its_edges():
 def test_case_files_are_current(tmp_path):
     cases.main(["--out", str(tmp_path)])
     for name in cases.CASES:
-        for suffix in ("stim", "exp"):
+        for suffix in ("stim", "exp", "status"):
             generated = (tmp_path / f"{name}.{suffix}.hex").read_text()
             with open(os.path.join(CASES_DIRECTORY, f"{name}.{suffix}.hex")) as handle:
                 assert handle.read() == generated, f"{name}.{suffix}.hex differs from the generator"

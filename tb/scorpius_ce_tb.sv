@@ -24,6 +24,7 @@ module scorpius_ce_tb;
   localparam int MACROS = 6;
   localparam int MACRO_WORDS = 512;
   localparam int CASE_DEPTH = 1 << 17;
+  localparam int STATUS_DEPTH = 1 << 10;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   // reset length of the interface description, three hclk periods
@@ -376,10 +377,18 @@ module scorpius_ce_tb;
 
   config_request_t config_requests[$];
 
+  // STATUS reads of the case player, indices into status_checks
+  int status_requests[$];
+
   initial begin
     forever begin
       @(posedge hclk);
-      if (config_requests.size() > 0 && hresetn) begin
+      if (config_requests.size() == 0 && status_requests.size() > 0 && hresetn) begin
+        int index;
+        index = status_requests.pop_front();
+        #1;
+        check_status(index);
+      end else if (config_requests.size() > 0 && hresetn) begin
         config_request_t request;
         request = config_requests.pop_front();
         #1;
@@ -462,6 +471,12 @@ module scorpius_ce_tb;
   int expected_index = 0;
   bit compare_enabled = 1'b0;
   string case_name = "";
+
+  // STATUS reads of the case: stimulus line, mask and value of STATUS[7:0]
+  logic [39:0] status_checks [STATUS_DEPTH];
+  int status_length = 0;
+  int status_queued = 0;
+  int status_done = 0;
 
   // figures
   int latency_max = 0;
@@ -794,14 +809,24 @@ module scorpius_ce_tb;
     $readmemh(path, stimulus);
     path = {"tests/cases/", name, ".exp.hex"};
     $readmemh(path, expected);
+    for (int n = 0; n < STATUS_DEPTH; n++) status_checks[n] = '1;
+    path = {"tests/cases/", name, ".status.hex"};
+    $readmemh(path, status_checks);
     stimulus_length = -1;
     expected_length = -1;
+    status_length = -1;
     for (int n = 0; n < CASE_DEPTH; n++) begin
       if (stimulus_length < 0 && stimulus[n] == '1) stimulus_length = n;
       if (expected_length < 0 && expected[n] == '1) expected_length = n;
     end
-    if (stimulus_length <= 0 || expected_length < 0) begin
+    for (int n = 0; n < STATUS_DEPTH; n++) begin
+      if (status_length < 0 && status_checks[n] == '1) status_length = n;
+    end
+    if (stimulus_length <= 0 || expected_length < 0 || status_length <= 0) begin
       fail($sformatf("case %s: files missing, empty or without their end line", name));
+      finish_run();
+    end else if (int'(status_checks[status_length - 1][39:16]) != stimulus_length) begin
+      fail($sformatf("case %s: the last STATUS read is not at the end line", name));
       finish_run();
     end
     if (stimulus_length >= CASE_DEPTH - 1 || expected_length >= CASE_DEPTH - 1) begin
@@ -865,18 +890,47 @@ module scorpius_ce_tb;
     end
   endtask
 
+  // reads STATUS and compares the fields that the case gives, and zero above bit 6
+  task automatic check_status(int index);
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [31:0] value;
+    int line;
+    int response;
+    line = int'(status_checks[index][39:16]);
+    mask = {25'h1FF_FFFF, status_checks[index][14:8]};
+    value = {25'd0, status_checks[index][6:0]};
+    bus_read(STATUS, data, response);
+    status_done++;
+    if (response != OKAY)
+      fail($sformatf("case %s: STATUS read for line %0d: %s", case_name, line,
+                     response_name(response)));
+    else if ((data & mask) != (value & mask))
+      fail($sformatf("case %s: STATUS for line %0d: expected %h, got %h (mask %h)", case_name,
+                     line, value & mask, data & mask, mask));
+  endtask
+
   // plays lines 0 to last - 1 of the loaded case; mark_line raises player_mark
   bit player_mark = 1'b0;
 
   task automatic play_case(int last, int mark_line = -1);
     logic [63:0] word;
+    int status_next;
     wait_ready(8, 2000);
     expected_index = 0;
     compare_enabled = 1'b1;
     completion_settle = 0;
+    status_next = 0;
+    status_queued = 0;
+    status_done = 0;
     for (int line = 0; line < last; line++) begin
       next_cycle();
       word = stimulus[line];
+      if (status_next < status_length && int'(status_checks[status_next][39:16]) == line) begin
+        status_requests.push_back(status_next);
+        status_queued++;
+        status_next++;
+      end
       if (word[28]) begin
         drive_carrier(word[27], word[26], word[25:24], word[23:12], word[11:0]);
       end else begin
@@ -933,10 +987,23 @@ module scorpius_ce_tb;
   endtask
 
   task automatic play_whole_case(string name);
+    int waited;
     load_case(name);
     play_case(stimulus_length);
     drain();
     check_expected_count(expected_length);
+
+    // STATUS once every read of the case is done and the last snapshot has crossed
+    waited = 0;
+    while (status_done < status_queued && waited < 1000) begin
+      next_cycle();
+      waited++;
+    end
+    settle_status();
+    check_status(status_length - 1);
+    if (status_done != status_length)
+      fail($sformatf("case %s: %0d STATUS reads done, %0d in the case", case_name, status_done,
+                     status_length));
   endtask
 
   // random traffic
@@ -1395,7 +1462,6 @@ module scorpius_ce_tb;
     settle_status();
     check_counts();
     read_expect(IRQ_STATUS, {29'd0, refused_count > 0, truncated_count > 0, accepted_count > 0});
-    read_expect(STATUS, 32'h20, 32'h60);
   endtask
 
   task automatic test_workload();

@@ -16,7 +16,7 @@ MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
 MACRO_LIBS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(MACRO_VIEWS)/$(MACRO)_$(corner).lib)
 OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -exit -threads $(FLOW_CORES)
 
-.PHONY: synth floorplan place cts grt flow-report flow-image ci-flow ci-floorplan check-floorplan
+.PHONY: synth floorplan place cts grt route eco finish feeds flow-report flow-image ci-flow ci-floorplan check-floorplan
 
 # The macro's Liberty gives A_DOUT's max_capacitance in farads (6.4e-14) where
 # the library's unit is the picofarad, which stops the resizer (RSZ-0169). The
@@ -45,6 +45,35 @@ grt: cts
 	$(ORFS) grt
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) STAGE=5_1_grt \
 	  $(OPENROAD) flow/report.tcl | tee $(FLOW_REPORTS)/timing_5_1_grt.txt
+
+# detailed routing takes most of the run, so it gets more threads, pinned
+# like the rest
+ROUTE_CORES ?= 12
+ROUTE_CPUS ?= 0-11
+route: grt
+	taskset -c $(ROUTE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(ROUTE_CORES) route
+
+# timing ECO on the routed and filled database, which the finishing steps
+# then take as their 5_route.odb
+ECO_SETUP_MARGIN ?= 0.03
+ECO_HOLD_MARGIN ?= 0.03
+eco: route $(FLOW_RESULTS)/5_4_eco.odb
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
+	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_REPORTS=$(FLOW_REPORTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_4_eco.log
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
+finish: eco
+	$(ORFS) finish
+
+# feed points of the sign-off drop analysis, from the floorplan's straps
+feeds:
+	taskset -c $(FLOW_CPUS) openroad -python -exit scripts/feed_points.py \
+	  --odb $(FLOW_RESULTS)/2_floorplan.odb --out signoff/scorpius_ce.feeds.toml
 
 flow-report:
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) STAGE=$(STAGE) \
@@ -76,4 +105,4 @@ check-floorplan:
 	taskset -c $(FLOW_CPUS) openroad -no_init -exit -python scripts/check_floorplan.py \
 	  --odb $(FLOOR_ODB) --config flow/config.mk --synchronizers $(FLOW_RESULTS)/synchronizers.txt
 
-include flow/function.mk flow/checks.mk flow/units.mk
+include flow/function.mk flow/checks.mk flow/units.mk flow/signoff.mk

@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, by working
-concrete cases through it. A second review of the plan added cases S1 to S4.
+concrete cases through it. A second review of the plan added cases S1 to S4. A third review covered the
+change of the floorplan to one column of three macro pairs, which the measured
+cell area allowed, and added cases F1 to F8.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``), model tests by their
@@ -28,9 +30,9 @@ function in ``model/test_model.py``, and flow runs by their record in
    * - R2
      - Three pairs with 105 um channels make a column of about 1,500 um, taller than the 1,420 um core.
      - high
-     - Two pairs in a north-west column and the third pair on the south edge beyond a 120 um corridor, with the registers and AHB pins east of it.
+     - Two pairs in a north-west column and the third pair on the south edge beyond a 120 um corridor, with the registers and AHB pins east of it. That floorplan overflowed in every global route (flow-01 to flow-08). The outline set from the measured cell area is over 1,520 um tall, so all three pairs now stand as one column on the west edge (reviewed as F1 to F8).
      - ``scripts/check_floorplan.py`` in CI and the placed layout picture
-     - passes (flow-06 and flow-07)
+     - RESULT_R2
    * - R3
      - The macro's Liberty times A_DOUT only from A_CLK, so a BIST read clocked by hclk shows as a false clk to hclk crossing, or goes untimed.
      - high
@@ -70,8 +72,8 @@ function in ``model/test_model.py``, and flow runs by their record in
    * - R9
      - Four predictions after a restart from P = diag(4096, 4096) saturated P00 and gave a negative P11, and the filter diverged.
      - medium
-     - P_INIT = 1024 and the largest process noise (1024, 256) keep P00 at most 25,088 after four predictions. P00 and P11 are clamped at zero and S at one.
-     - ``test_r9_worst_case_predictions_do_not_saturate``, ``test=restart_noise``
+     - P_INIT = 1024 and the largest process noise (1024, 256) keep P00 at most 9,728 after four predictions. P00 and P11 are clamped at zero and S at one.
+     - ``test_r9_worst_case_predictions_do_not_saturate``, ``test_r9_restart_noise_case_reaches_four_predictions_at_largest_noise``, ``test=restart_noise`` (112 positions predicted four times at the largest entry before their first pilot)
      - passes
    * - R10
      - Updating P11 from the already updated P01 gives 0.75 where the filter needs 0.5.
@@ -133,3 +135,51 @@ function in ``model/test_model.py``, and flow runs by their record in
      - R has a floor of 16.
      - ``test_static_channel_tracking_does_not_diverge``
      - passes
+   * - F1
+     - A net with loads in two pairs, such as a BIST write data bit that reaches all six macros, has its shortest tree across the macros, where no vertical track is free. The tracker's write data and addresses reach all three groups the same way.
+     - high
+     - Each pair's loads of such a net get their own buffer, fixed in the rows east of the pair's channel mouth before global placement (``flow/channel_feeds.tcl``). The floorplan check fails on any signal net with pins in two pairs.
+     - ``scripts/check_floorplan.py`` in CI, and the global route of the placed design
+     - RESULT_F1
+   * - F2
+     - The column fits only while the cell area keeps the core over about 1,520 um tall. Below about 731,000 um2 of cells it does not fit at all.
+     - high
+     - The outline is frozen with the RTL at 845,961 um2 of cells, which leaves a strip of 49 um below the column. The floorplan stops with an error when the strip is under 30 um, and the floorplan check tests it.
+     - ``scripts/check_floorplan.py`` in CI
+     - RESULT_F2
+   * - F3
+     - BIST pins below the column put their registers in the strip, from which the wires to the lowest pair run up through its lower macro.
+     - medium
+     - All ``bist_`` pins are on the south edge east of the column.
+     - ``scripts/check_floorplan.py`` in CI
+     - RESULT_F3
+   * - F4
+     - The change explained only part of the earlier overflow and came without a trial route.
+     - medium
+     - Judged by a global route of the placed design before detailed routing.
+     - run record of the column floorplan in ``runs/``
+     - RESULT_F4
+   * - F5
+     - A partial blockage does not hold the read-capture registers at the macro pins, and A_DOUT allows about 350 um of wire before it needs a buffer.
+     - medium
+     - None beyond the partial blockage. In the first column placement the capture registers sat a median of 175 um and at most 489 um from their pins, and repair buffers only the few over the limit.
+     - sign-off slew and capacitance at A_DOUT, and timing of the read path
+     - RESULT_F5
+   * - F6
+     - A gap between pairs of 3.78 to 7.56 um can hold a row, whose cells reach a mouth only through a narrow passage.
+     - low
+     - Rows end 2 um from each macro, so a gap under 7.78 um keeps no row. The floorplan check tests the gap.
+     - ``scripts/check_floorplan.py`` in CI
+     - RESULT_F6
+   * - F7
+     - The macro clock travels 1.6 to 2.6 mm to the three pairs, so the pairs differ by up to 0.45 ns and the derate acts on long unshared paths.
+     - low
+     - None in the floorplan. The macros' lead is set on the tree as a whole (``flow/post_cts.tcl``), and hold at the macro inputs is repaired at both corners.
+     - sign-off setup and hold at the macro pins
+     - RESULT_F7
+   * - F8
+     - A pair needs about 366 wires at its mouth against about 357 tracks at 70% of Metal3 and Metal5 in a 107 um channel.
+     - low
+     - Metal5 over the macros is free apart from the grid straps and adds to the channel's capacity. The global route judges it.
+     - global route of the placed design with no overflow in the channels
+     - RESULT_F8

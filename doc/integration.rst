@@ -12,12 +12,14 @@ Outline
 The block is a rectangle of about 1.6:1. The PLL keep-out at its north-east
 corner takes 30% of the core's width and 35% of its height, and extends to the
 die edges. The block has no cell, no signal wire and no grid strap there, so
-the chip may route over it on any layer that the PLL allows. The outline is
-derived in ``flow/outline.py`` from the synthesized cell area at a starting
+the chip routes over it only as the PLL allows. The block's abstract
+obstructs Metal1 to TopMetal1 over the whole outline, the keep-out included.
+The outline is derived in ``flow/outline.py`` from the synthesized cell area at a starting
 utilization of 52%, counted over the core less the keep-out. The current
-figures are in the README and in ``flow/config.mk``. At the synthesized area of
-run flow-06 the die is 2513.28 x 1572.48 um and the core 2494.08 x 1557.36 um,
-with the keep-out about 748 x 545 um.
+figures are in the README and in ``flow/config.mk``. At the frozen cell area
+of 845,961 um2 the die is 2469.60 x 1546.02 um and the core
+2450.40 x 1530.90 um, with the keep-out 735.36 x 536.76 um from
+x = 1724.64 um and y = 1001.70 um to the die's north-east corner.
 
 Pins
 ----
@@ -35,10 +37,10 @@ Pins
      - east, below the keep-out
      - Metal3
    * - bist_*
-     - south, west of the third macro pair
+     - south, from 20 to 620 um east of the macro column
      - Metal2
    * - ahb_*, irq, scan_*, test_mode, hclk, hresetn
-     - south, east of the third macro pair
+     - south, east of the bist_ pins
      - Metal2
    * - clk, rst_n
      - north, beside the keep-out
@@ -115,13 +117,58 @@ TopMetal2 straps taken at a pitch of 150 um for each net. The IR-drop limit of
 Views
 -----
 
-The hand-off views are written from the routed database: GDS, LEF (an
-abstract with the pins on their layers and the keep-out as an obstruction),
-Liberty timing models of the slow and fast corners, the Verilog netlist, SPEF
-for each corner and the SDC of each mode. Each Liberty view is to be written
-in a session with only its own corner loaded, so that the fast view carries
-the fast clock-to-output delays. The design has not been routed yet, so no
-view has been written (see the README).
+The hand-off views are written by ``make views`` from the flow's final routed
+database, ``6_final.odb``, into ``build/flow/views/``. Every view except the
+GDS comes from an OpenROAD session of its own that reads the database afresh,
+and the target fails if any file is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - How it is made
+   * - scorpius_ce.gds
+     - layout
+     - a copy of the flow's final GDS
+   * - scorpius_ce.lef
+     - abstract
+     - ``write_abstract_lef -bloat_occupied_layers``, with the signal pins on Metal2 and Metal3 and the VDD and VSS straps on TopMetal1. Metal1 to TopMetal1 are obstructed over the whole block, the keep-out included, and the target checks that the keep-out's obstruction lies inside the abstract's.
+   * - scorpius_ce.v
+     - netlist
+     - ``write_verilog`` without the filler cells
+   * - scorpius_ce_lvs.v
+     - netlist for LVS
+     - ``write_verilog -include_pwr_gnd`` with every cell
+   * - scorpius_ce.spef
+     - parasitics
+     - OpenRCX with the platform's extraction rules
+   * - scorpius_ce_slow.lib, scorpius_ce_fast.lib
+     - timing models
+     - ``write_timing_model``, in one session for each corner
+   * - scorpius_ce_func.sdc, scorpius_ce_scan_shift.sdc
+     - constraints
+     - ``write_sdc`` after reading the mode's constraints on the final database
+
+Each timing model is written with only its own corner's libraries loaded, the
+standard cells at slow_1p08V_125C or fast_1p32V_m40C and the macro at
+slow_1p08V_125C or fast_1p32V_m55C, because with several corners in one
+session the fast model would get the slow clock-to-output delays. The session
+reads the SPEF and then the functional constraints with the clock tree built,
+propagates the clocks and sets the source latency to zero. The arcs therefore
+count from the clk and hclk pins and include the block's insertion delay. The
+constraints' port drivers are left out of these sessions, because the model
+would otherwise carry the clock driver's delay in every arc, and the chip adds
+its own. test_mode and scan_en are held low, so the models have no scan arcs.
+
+The platform has one set of extraction rules, at nominal, so one SPEF serves
+both corners and the power figures. Sign-off extracts the slow corner with
+maximum and the fast corner with minimum parasitics, so its slacks can differ
+slightly from those that these views give. The constraints of each mode are
+written as read on the final database, so the port budgets refer to a
+register clock pin near the mean arrival of the built tree. The reasons for
+the timing exceptions are kept in the committed constraint files, because
+``write_sdc`` drops comments.
 
 BIST
 ----

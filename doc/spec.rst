@@ -1157,3 +1157,101 @@ up to p + 1, whose pilot carrier arrives 3 cycles after carrier k:
 At TAPS = 6 the look-ahead is 9 cycles and the wait is one cycle, so every TAPS
 from 3 to 6 fits the 32 cycles with the same stages. The window store holds
 3 - floor(TAPS / 2) extra positions to cover the wait.
+
+Floorplan and clocking
+----------------------
+
+Outline
+~~~~~~~
+
+The block is a rectangle of 1.6:1. Its core is sized so that the synthesized
+cell area and the six macros (900,614 um2) fill 52% of the core less the PLL
+keep-out (``flow/outline.py``). The keep-out takes 30% of the core's width and
+35% of its height at the north-east corner and runs out to the die edges. It
+is a placement blockage with its rows removed and a routing obstruction on
+Metal1 to Metal5, and the block's grid has no strap there. With the frozen
+cell area of 845,961 um2 the die is 2469.60 x 1546.02 um, the core
+2450.40 x 1530.90 um from (9.60, 7.56), and the keep-out of
+735.36 x 536.76 um starts at x = 1724.64 um and y = 1001.70 um.
+
+Macro column
+~~~~~~~~~~~~
+
+The six macros stand as three pairs, one pair for each position group, stacked
+as one column on the west edge from the north edge down (groups 0, 1 and 2
+from north to south). In a pair the lower macro is mirrored (MX) and the upper
+one is not (R0), so both pin edges face the pair's channel. A channel carries
+the 348 signal nets of its pair (read data, write data, address, enables,
+clock and the BIST port), and at 70% of the Metal3 and Metal5 tracks
+(0.42 um pitch) it needs 104.4 um. It is set at 105 um and is 107.28 um after
+snapping to rows. The pairs are 3.78 to 7.56 um apart, and rows end 2 um
+from every macro, so no row lies between two pairs. The column is about
+1,478 um tall and leaves a strip of 49 um below it for the FFT pins.
+
+Over a macro no vertical signal track is free, because the macro blocks
+Metal1 to Metal4 and only Metal5, which runs east to west, crosses it. Every
+channel therefore opens only to the east, and no signal net may have pins in
+two pairs. A net that reaches into several pairs, such as a BIST write data
+bit or a bit of the tracker's write data, gets one buffer for each pair,
+fixed in the rows just east of that pair's channel mouth before placement
+(``flow/channel_feeds.tcl``). The channels keep a partial placement blockage
+of 30% during global placement, so that the registers at the macro pins stay
+there while the rest of the logic is placed east of the column.
+
+The earlier floorplan of the plan, two pairs in a north-west column and the
+third on the south edge beyond a corridor, was chosen for a trial outline only
+1,420 um tall. Its global routes overflowed over the column in every run,
+because buses between the column's channels and the logic south of it were
+routed straight across the macros.
+
+Logic and pins
+~~~~~~~~~~~~~~
+
+The tracker and the Doppler estimator sit east of the column between the three
+channel mouths. The slope normalizer, interpolator and ICI canceller follow
+eastward below the keep-out, and the output pins are on the east edge below
+it. The FFT pins are on the west edge in the strip below the column, so no
+input wire uses a channel. The BIST pins are on the south edge just east of
+the column, and the AHB, interrupt, scan and test pins and hclk and hresetn
+are on the south edge east of them. clk and rst_n are on the north edge beside
+the keep-out. The integration notes list the pins by edge and layer.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails feed the cells. TopMetal1 straps of VDD and VSS, 2.2 um wide at a
+pitch of 75.6 um, run north to south across the block outside the keep-out and
+are the block's supply pins. Each macro's supply pins are Metal4 stripes at an
+11.24 um pitch across its whole width, with VDD! in the 38.8 um band at the
+pin edge and VDDARRAY! above 45.5 um. Metal5 straps, 4 um wide in VDD and VSS
+pairs at a 36 um pitch, cross every macro from end to end, with one pair
+inside the pin-edge band. TopMetal2 is left to the chip, and the static IR drop
+is judged with feed points where the chip's TopMetal2 straps cross the
+TopMetal1 straps, as the integration notes state.
+
+Clock tree
+~~~~~~~~~~
+
+clk enters on the north edge beside the keep-out. The tree is built by the
+flow's tree builder with clusters of at most 8 sinks within 60 um and root
+buffers every 100 um, because IHP's fanout limit of 8 binds the tree too.
+Every clock gate is the root of its own leaf tree, so a closed gate stops its
+leaves. The gates are placed with their registers, not at taps of one trunk as
+the plan first proposed, which leaves the tree above the gates running in
+idle. The macros' clock multiplexer is moved after the tree is built to the
+trunk buffer whose arrival makes the macros lead the registers' mean clock
+arrival by 1.0 ns at the slow corner. The lead is twice the plan's 0.5 ns,
+because at the fast corner a 0.5 ns lead left the macros 0.75 ns late, the
+macros' long branch scaling less than its cells. The constraints are read
+again after the tree, and hold is repaired at the slow and fast corners, the
+macro inputs included.
+
+Scan
+~~~~
+
+Every flip-flop but the synchronizers' is a scan flip-flop, swapped before the
+grid is built and stitched by location after global placement. Chains 0 to 6
+take the clk flip-flops in equal shares and chain 7 the hclk ones, so no
+chain mixes clocks, and no chain ends on a synchronizer's first stage. Chain
+7 is shorter than the others, because the fabric domain has fewer flip-flops
+than a seventh of the core's.

@@ -23,3 +23,19 @@ power:
 gated:
 	$(CHECKS_RUN) scripts/gated_flops.py $(CHECKS_NETLIST) --corner $(CHECKS_CORNER) \
 	  --report $(CHECKS_WORK)/gated/ungated_flops.txt
+
+# scan shift through every chain of a stitched database
+# The lengths come from the same run's chain report. SCAN_BREAK=CHAIN breaks
+# that chain in the netlist copy, which must make the check fail.
+SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
+SCAN_WORK ?= $(CURDIR)/build/scan
+SCAN_SEED ?= 1
+SCAN_CPUS ?= 12-14
+SCAN_JOBS ?= 3
+SCAN_BREAK ?=
+
+.PHONY: scan-shift
+scan-shift:
+	taskset -c $(SCAN_CPUS) python3 scripts/scan_shift.py --odb $(SCAN_ODB) --chains $(SCAN_CHAINS) \
+	  --seed $(SCAN_SEED) --jobs $(SCAN_JOBS) --build $(SCAN_WORK) $(if $(SCAN_BREAK),--break $(SCAN_BREAK))

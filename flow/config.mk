@@ -31,10 +31,13 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
+# Booth multipliers in the stream units only, where they cut cells and not
+# speed; the tracker keeps the default multipliers for its product stages
+export BOOTH_UNITS = sce_slope sce_interp sce_ici sce_doppler
 
 # floorplan: the outline follows the synthesized cell area (buffers apart) at
 # 52% with the macros, over the core less the keep-out
-export CELL_AREA_UM2 ?= 908794
+export CELL_AREA_UM2 ?= 845961
 export KEEPOUT_FRACTION = 0.30 0.35
 OUTLINE := $(shell python3 $(FLOW_DIR)/outline.py --cells $(CELL_AREA_UM2) \
   --lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/$(MACRO_NAME).lef \
@@ -47,10 +50,12 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/io.tcl
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 
-# macros in three pairs around 105 um channels
+# macros in three pairs around 105 um channels, stacked as one column. The
+# gap between pairs is too low for a row, and the strip below the column
+# takes the fft pins.
 export MACRO_CHANNEL = 105
-export MACRO_PAIR_GAP = 7.56
-export MACRO_CORRIDOR = 120
+export MACRO_PAIR_GAP = 3.78
+export MACRO_STRIP = 30
 export CHANNEL_DENSITY = 30
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
@@ -64,6 +69,8 @@ export PLACE_DENSITY ?= 0.55
 export SCAN_STRIP_HEIGHT = 60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+# repair keeps the buffers at the channel mouths
+export SKIP_BUFFER_REMOVAL = 1
 
 # clock tree: IHP's fanout limit of 8 binds leaves and root
 export CTS_CLUSTER_SIZE = 8
@@ -72,10 +79,20 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export MACRO_CLOCK_LEAD = 1.0
+# moves of the second setup repair, after rebuffer chains are removed
+export CHAIN_REPAIR_SEQUENCE = sizeup,swap,clone,split
 export HOLD_SLACK_MARGIN = 0.05
 
-# global route finishes with its overflow reported, for the run records
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# Global route stops on overflow, so that detailed routing never starts on
+# a congested design. Timing is not repaired on its estimates, which read
+# about 0.6 ns pessimistic here, but on the extracted routed design (eco).
+export GLOBAL_ROUTE_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route and fill; decap cells break Metal1 spacing next to fill
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # reports of our own; the stock ones never end where an input gates a clock
 export SKIP_REPORT_METRICS = 1

@@ -1,8 +1,11 @@
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Metal2 carries the cells' pin access and is kept light. Metal3 and Metal5
-# carry the macro channels, which are sized for 70% of their tracks.
+# Metal2 carries the cells' pin access and is kept light. The global router
+# counts no Metal5 track over a macro, although only the grid's straps take
+# about a fifth of it there, so the channels' Metal5 is left underated: the
+# detailed router can spread the mouths' wires over the macros. Metal5 carries
+# few vias elsewhere.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.30
+set_global_routing_layer_adjustment Metal5 0.0

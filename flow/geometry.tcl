@@ -42,28 +42,28 @@ proc floorplan_geometry { } {
   set height [expr { [$master getHeight] / double($dbu) }]
   set channel $::env(MACRO_CHANNEL)
   set gap $::env(MACRO_PAIR_GAP)
-  set corridor $::env(MACRO_CORRIDOR)
 
-  # two pairs as a column in the north-west corner
-  set upper_top [expr { $core_y1 - $height }]
+  # the three pairs as one column at the west edge, from the north edge down
   set column_x $core_x0
-  set first_upper [snap_down $upper_top $core_y0 $::row_height]
-  set first_lower [snap_down [expr { $first_upper - $channel - $height }] $core_y0 $::row_height]
-  set second_upper [snap_down [expr { $first_lower - $gap - $height }] $core_y0 $::row_height]
-  set second_lower [snap_down [expr { $second_upper - $channel - $height }] $core_y0 $::row_height]
+  set pairs {}
+  set top $core_y1
+  foreach pair {0 1 2} {
+    set upper [snap_down [expr { $top - $height }] $core_y0 $::row_height]
+    set lower [snap_down [expr { $upper - $channel - $height }] $core_y0 $::row_height]
+    lappend pairs [list $column_x $lower $upper]
+    set top [expr { $lower - $gap }]
+  }
 
-  # third pair on the south edge, east of the corridor
-  set south_x [snap_down [expr { $core_x0 + $width + $corridor }] $core_x0 $::site_width]
-  set south_lower $core_y0
-  set south_upper [expr { $core_y0 + ceil(($height + $channel) / $::row_height - 1e-6) * $::row_height }]
+  # the strip below the column takes the fft pins and the pilot extractor
+  set column_bottom [lindex $pairs end 1]
+  if { $column_bottom - $core_y0 < $::env(MACRO_STRIP) } {
+    utl::error FLW 702 "the macro column leaves [format %.1f [expr { $column_bottom - $core_y0 }]] um below it, $::env(MACRO_STRIP) um needed"
+  }
 
   dict set geometry macro_size [list $width $height]
-  dict set geometry pairs [list \
-    [list $column_x $first_lower $first_upper] \
-    [list $column_x $second_lower $second_upper] \
-    [list $south_x $south_lower $south_upper]]
-  dict set geometry column_bottom $second_lower
-  dict set geometry south_pair [list $south_x [expr { $south_x + $width }] [expr { $south_upper + $height }]]
+  dict set geometry pairs $pairs
+  dict set geometry column_bottom $column_bottom
+  dict set geometry column_east [expr { $column_x + $width }]
   return $geometry
 }
 

@@ -3,18 +3,21 @@ source $::env(FLOW_DIR)/geometry.tcl
 set geometry [floorplan_geometry]
 lassign [dict get $geometry core] core_x0 core_y0 core_x1 core_y1
 lassign [dict get $geometry keepout] keepout_x0 keepout_y0
-lassign [dict get $geometry south_pair] south_x0 south_x1
 set column_bottom [dict get $geometry column_bottom]
+set column_east [dict get $geometry column_east]
 set margin 20
 
 # fft input on the west edge below the macro column
-set west [list $core_y0 [expr { $column_bottom - $margin }]]
+set west [list $core_y0 [expr { $column_bottom - 5 }]]
 # equalizer output on the east edge below the keep-out
 set east [list $core_y0 [expr { $keepout_y0 - $margin }]]
-# bist in the south-west corner, west of the third pair
-set south_west [list [expr { $core_x0 + $margin }] [expr { $south_x0 - $margin }]]
-# bus, interrupt, scan, fabric clock and reset east of the third pair
-set south_east [list [expr { $south_x1 + $margin }] [expr { $core_x1 - $margin }]]
+# bist in the south-west corner, east of the column, so that no bist wire
+# runs below the macros
+set bist_x0 [expr { $column_east + $margin }]
+set bist_x1 [expr { $bist_x0 + 600 }]
+set south_west [list $bist_x0 $bist_x1]
+# bus, interrupt, scan, fabric clock and reset east of the bist pins
+set south_east [list [expr { $bist_x1 + $margin }] [expr { $core_x1 - $margin }]]
 # core clock and reset on the north edge beside the keep-out
 set north [list [expr { $keepout_x0 - 140 }] [expr { $keepout_x0 - $margin }]]
 
@@ -50,4 +53,4 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1

@@ -78,6 +78,49 @@ if { [lindex $best 0] ne [$core_input getNet] } {
 }
 
 repair_timing_helper
+
+# Setup repair can string dozens of rebuffer cells on one side path and then
+# fail on it. Chains of three or more are removed, and setup is repaired
+# again without the rebuffering move.
+proc rebuffer_chains { } {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![string match rebuffer* $name] } {
+      continue
+    }
+    set length 1
+    set current $inst
+    while { $length < 3 } {
+      set next NULL
+      set net [[$current findITerm X] getNet]
+      if { $net ne "NULL" && [llength [$net getITerms]] == 2 } {
+        foreach iterm [$net getITerms] {
+          if { [$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]] } {
+            set next [$iterm getInst]
+          }
+        }
+      }
+      if { $next eq "NULL" } {
+        break
+      }
+      set current $next
+      incr length
+    }
+    if { $length >= 3 } {
+      lappend chained $name
+    }
+  }
+  return $chained
+}
+
+set chained [rebuffer_chains]
+if { [llength $chained] > 0 } {
+  utl::info FLW 732 "Removing [llength $chained] rebuffer cells that start chains of three or more"
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing_helper -setup -sequence $::env(CHAIN_REPAIR_SEQUENCE)
+}
 detailed_placement
 check_placement -verbose
 

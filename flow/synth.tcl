@@ -56,6 +56,22 @@ foreach module [tee -q -s result.string select -list-mod A:blackbox %n] {
   }
 }
 
+# Booth multipliers in the named units only. They cut the stream units'
+# cells by about a quarter, but slowed the tracker's product stages.
+if { [info exists ::env(BOOTH_UNITS)] && $::env(BOOTH_UNITS) ne "" } {
+  yosys proc
+  flatten
+  opt_expr
+  opt_clean
+  opt -nodffe -nosdff
+  wreduce
+  peepopt
+  opt_clean
+  foreach unit $::env(BOOTH_UNITS) {
+    booth *$unit*
+  }
+}
+
 set synth_args [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -top $top -run :fine {*}$synth_args
 synth -top $top -run fine: {*}$synth_args

@@ -232,29 +232,56 @@ def main():
               gap >= needed - ROW_HEIGHT, f"{gap:.1f} um for {len(nets)} nets, {needed:.1f} um needed")
         check(f"{name}: channel as set", abs(gap - channel) <= ROW_HEIGHT, f"{gap:.1f} um, setting {channel}")
         pairs.append((name, lb, ub))
-    column = [p for p in pairs if abs(p[1][0] - core[0]) < 0.5]
-    south = [p for p in pairs if abs(p[1][1] - core[1]) < 0.5 and p not in column]
-    check("two pairs as a column at the west edge", len(column) == 2)
+    column = sorted((p for p in pairs if abs(p[1][0] - core[0]) < 0.5), key=lambda p: -p[1][1])
+    check("three pairs as a column at the west edge", len(column) == 3)
     check("column reaches the north edge", bool(column) and
           core[3] - max(p[2][3] for p in column) <= ROW_HEIGHT)
-    check("third pair on the south edge", len(south) == 1)
-    if column and south:
-        corridor = south[0][1][0] - max(p[1][2] for p in column)
-        check("corridor between the column and the third pair", corridor >= 100, f"{corridor:.1f} um")
+    for upper, lower in zip(column, column[1:]):
+        gap = upper[1][1] - lower[2][3]
+        check(f"no row between {upper[0]} and {lower[0]}", gap < ROW_HEIGHT + 4.0, f"{gap:.2f} um")
     column_bottom = min(p[1][1] for p in column) if column else core[1]
-    south_x = (south[0][1][0], south[0][1][2]) if south else (core[0], core[0])
+    column_east = max(p[1][2] for p in column) if column else core[0]
+    check("strip below the column for the fft pins", column_bottom - core[1] >= 30,
+          f"{column_bottom - core[1]:.1f} um")
+    bist_x0 = column_east + 20
+    bist_x1 = bist_x0 + 600
+
+    # no signal net reaches into two pairs, so none must cross a macro
+    regions = [(lb[1] - 2.0, ub[3] + 2.0) for _, lb, ub in column]
+
+    def pair_of(iterm):
+        found, x, y = iterm.getAvgXY()
+        if not found:
+            x, y = iterm.getInst().getLocation()
+        x, y = x / dbu, y / dbu
+        if x > column_east:
+            return None
+        return next((index for index, (low, high) in enumerate(regions) if low <= y <= high), None)
+
+    crossing = []
+    for net in block.getNets():
+        if net.getSigType() != "SIGNAL":
+            continue
+        iterms = net.getITerms()
+        if any(i.getMTerm().getName() in ("CLK", "A_CLK", "A_BIST_CLK") for i in iterms):
+            continue
+        touched = {pair_of(i) for i in iterms} - {None}
+        if len(touched) > 1:
+            crossing.append(net.getName())
+    check("no signal net with pins in two macro pairs", not crossing,
+          f"{len(crossing)} nets, such as {', '.join(crossing[:3])}" if crossing else "")
 
     # pin sides
     rules = [
         ("fft_", "west", lambda x, y: y < column_bottom),
         ("eq_", "east", lambda x, y: y < keepout[1]),
-        ("bist_", "south", lambda x, y: x < south_x[0]),
-        ("ahb_", "south", lambda x, y: x > south_x[1]),
-        ("irq", "south", lambda x, y: x > south_x[1]),
-        ("scan_", "south", lambda x, y: x > south_x[1]),
-        ("test_mode", "south", lambda x, y: x > south_x[1]),
-        ("hclk", "south", lambda x, y: x > south_x[1]),
-        ("hresetn", "south", lambda x, y: x > south_x[1]),
+        ("bist_", "south", lambda x, y: bist_x0 <= x <= bist_x1),
+        ("ahb_", "south", lambda x, y: x > bist_x1),
+        ("irq", "south", lambda x, y: x > bist_x1),
+        ("scan_", "south", lambda x, y: x > bist_x1),
+        ("test_mode", "south", lambda x, y: x > bist_x1),
+        ("hclk", "south", lambda x, y: x > bist_x1),
+        ("hresetn", "south", lambda x, y: x > bist_x1),
         ("clk", "north", lambda x, y: x < keepout[0]),
         ("rst_n", "north", lambda x, y: x < keepout[0]),
     ]

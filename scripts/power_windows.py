@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--build-timeout", type=int, default=5400, help="seconds for the Verilator build")
     parser.add_argument("--run-timeout", type=int, default=3600, help="seconds for each simulation and STA run")
     parser.add_argument("--keep-vcd", action="store_true", help="keep the window dumps after reading them")
+    parser.add_argument("--instances", type=int, default=0, help="list this many instances that draw most, per window")
     args = parser.parse_args()
     try:
         check(args)
@@ -135,7 +136,7 @@ def check(args):
 
     def analyse(window):
         log_path = os.path.join(args.build, f"power_{window}.log")
-        run_environment = dict(environment, POWER_VCD=dumps[window])
+        run_environment = dict(environment, POWER_VCD=dumps[window], POWER_INSTANCES=str(args.instances))
         run_sta(["openroad", "-no_init", "-exit", "-threads", "1", TCL], log_path, args.run_timeout, run_environment)
         return read_power(log_path)
 

@@ -20,3 +20,8 @@ puts "ANNOTATION END"
 puts "POWER TABLE BEGIN"
 report_power -digits 6
 puts "POWER TABLE END"
+
+# the instances that draw most, on request
+if { [info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) > 0 } {
+  report_power -highest_power_instances $::env(POWER_INSTANCES) -digits 6
+}

@@ -1,18 +1,26 @@
-include = "signoff/scorpius_ce.limits.toml"
+include = ["signoff/scorpius_ce.limits.toml", "signoff/scorpius_ce.feeds.toml"]
 design = "design.json"
 
-# the flow's stage whose database is judged; -D layout=3_place while the
-# block is not yet routed
+# the flow's variant and the stage whose database is judged; -D layout=3_place
+# while the block is not yet routed
 [vars]
+variant = "base"
 layout = "6_final"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/scorpius_ce/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/scorpius_ce/base/$layout.odb"
-gds = "build/flow/results/ihp-sg13g2/scorpius_ce/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/scorpius_ce/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/scorpius_ce/$variant/$layout.odb"
+gds = "build/flow/results/ihp-sg13g2/scorpius_ce/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The macro's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library
+# whose unit is the picofarad, a limit that no wire meets. The flow repairs
+# against 0.064 pF from a corrected run-time copy of the view.
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "the kit's Liberty states A_DOUT's max_capacitance in farads in a picofarad library (6.4e-14), which no load meets; held to the table range, and the flow repairs to 0.064 pF"
 
 # modes
 [[mode]]

@@ -1,0 +1,77 @@
+# Timing ECO on the routed database: setup and hold repair on extracted
+# parasitics at both corners, then only the touched nets are routed again.
+source $::env(FLOW_DIR)/load_corners.tcl
+read_db $::env(ECO_INPUT)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/../constraints/scorpius_ce_func.sdc
+set_propagated_clock [all_clocks]
+
+proc extract { } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+}
+
+proc slacks { label } {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  utl::info FLW 760 [format "ECO %s: setup %.3f ns, hold %.3f ns, setup TNS %.3f ns" \
+    $label $setup $hold [sta::total_negative_slack_cmd max]]
+  return [list $setup $hold]
+}
+
+extract
+lassign [slacks "before"] setup hold
+if { $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) } {
+  utl::info FLW 761 "ECO: nothing to repair"
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+# cell places and masters before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+# every net on a cell that is new, moved or resized is routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] &&
+       [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 762 "ECO: [dict size $touched] nets routed again"
+global_route -end_incremental
+global_connect
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract
+slacks "after"
+write_db $::env(ECO_OUTPUT)

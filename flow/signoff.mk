@@ -1,0 +1,79 @@
+# hand-off views of the final database
+VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(dir $(VIEWS_ODB))6_final.gds
+VIEWS_DIR = $(FLOW_WORK)/views
+VIEWS_RCX ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# VIEWS_PARASITICS=placement writes trial views of an unrouted database
+VIEWS_PARASITICS ?= extract
+
+VIEWS_FILES_gds = scorpius_ce.gds
+VIEWS_FILES_abstract = scorpius_ce.lef scorpius_ce.v scorpius_ce_lvs.v
+VIEWS_FILES_parasitics = scorpius_ce.spef
+VIEWS_FILES_slow = scorpius_ce_slow.lib
+VIEWS_FILES_fast = scorpius_ce_fast.lib
+VIEWS_FILES_func = scorpius_ce_func.sdc
+VIEWS_FILES_scan_shift = scorpius_ce_scan_shift.sdc
+VIEWS_SESSIONS = abstract parasitics slow fast func scan_shift
+VIEWS_FILES = $(foreach step,gds $(VIEWS_SESSIONS),$(VIEWS_FILES_$(step)))
+VIEWS_MACRO_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(MACRO_VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
+
+views_outputs = $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES_$(1)))
+views_check = for file in $(call views_outputs,$(1)); do \
+  test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
+
+.PHONY: views views-gds $(addprefix views-,$(VIEWS_SESSIONS))
+
+views: views-gds $(addprefix views-,$(VIEWS_SESSIONS))
+	@echo "views of $(VIEWS_ODB), parasitics $(if $(filter placement,$(VIEWS_PARASITICS)),estimated from placement,extracted):"
+	@cd $(VIEWS_DIR) && stat -c '%s %n' $(VIEWS_FILES) | numfmt --to=iec --suffix=B --padding=8
+
+views-gds:
+	mkdir -p $(VIEWS_DIR)
+	rm -f $(call views_outputs,gds)
+	cp $(VIEWS_GDS) $(call views_outputs,gds)
+	@$(call views_check,gds)
+
+# each session reads the database afresh, the Liberty ones with their own
+# corner alone
+$(addprefix views-,slow fast func scan_shift): views-parasitics
+
+$(addprefix views-,$(VIEWS_SESSIONS)): views-%: $(VIEWS_MACRO_LIBS)
+	mkdir -p $(VIEWS_DIR)/logs
+	rm -f $(call views_outputs,$*)
+	VIEWS_STEP=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+	  VIEWS_RCX=$(VIEWS_RCX) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/$*.log
+	@$(call views_check,$*)
+
+# full sign-off from the checkout: the flow to GDS with its ECO, the views,
+# the sign-off command and the project's own checks
+SIGNOFF_OUT ?= build/signoff/scorpius_ce
+SIGNOFF_SUMMARY ?= build/signoff/summary.txt
+SIGNOFF_ARGS ?=
+SIGNOFF_CHECKS = signoff scan-shift xcheck power gated
+SIGNOFF_STEP = flow/signoff_step.sh $(SIGNOFF_SUMMARY)
+SIGNOFF_NETLIST = $(VIEWS_DIR)/scorpius_ce.v
+SIGNOFF_SPEF = $(VIEWS_DIR)/scorpius_ce.spef
+SIGNOFF_PINNING = CHECKS_CPUS=$(FLOW_CPUS) SCAN_CPUS=$(FLOW_CPUS) SCAN_JOBS=$(FLOW_CORES)
+
+.PHONY: signoff signoff-checks
+
+signoff:
+	rm -f $(SIGNOFF_SUMMARY)
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory signoff-checks
+
+# Every check runs whatever the others gave, and each leaves one line in the
+# summary. The target fails at the end if any line is not a pass.
+signoff-checks:
+	mkdir -p $(dir $(SIGNOFF_SUMMARY))
+	rm -f $(SIGNOFF_SUMMARY)
+	-$(SIGNOFF_STEP) --pass '^SIGNOFF PASS' signoff -- \
+	  taskset -c $(FLOW_CPUS) signoff run signoff/scorpius_ce.toml -j $(FLOW_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	-$(SIGNOFF_STEP) scan-shift -- $(MAKE) --no-print-directory scan-shift $(SIGNOFF_PINNING)
+	-$(SIGNOFF_STEP) xcheck -- $(MAKE) --no-print-directory xcheck $(SIGNOFF_PINNING)
+	-$(SIGNOFF_STEP) --figure '/full_load ' power -- $(MAKE) --no-print-directory power $(SIGNOFF_PINNING) \
+	  CHECKS_NETLIST=$(SIGNOFF_NETLIST) CHECKS_SPEF=$(SIGNOFF_SPEF)
+	-$(SIGNOFF_STEP) gated -- $(MAKE) --no-print-directory gated $(SIGNOFF_PINNING) CHECKS_NETLIST=$(SIGNOFF_NETLIST)
+	@flow/signoff_step.sh --verdict $(SIGNOFF_SUMMARY) $(SIGNOFF_CHECKS)

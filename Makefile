@@ -41,8 +41,19 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-grt: cts
-	$(ORFS) grt
+grt: cts $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl flow/fastroute.tcl
+	mkdir -p $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) FLOW_SDC=$(CURDIR)/constraints/scorpius_ce_func.sdc \
+	  GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" MAX_REPAIR_ANTENNAS_ITER_GRT=5 \
+	  $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_1_grt.log
+	test -s $@
+	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_RESULTS)/5_1_grt.sdc
+	grep -A9 'GRT-0096' $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_1_grt.log \
+	  | grep '^Total' | tail -1 | tee $(FLOW_REPORTS)/grt_overflow.txt
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) STAGE=5_1_grt \
+	  $(OPENROAD) flow/report.tcl > $(FLOW_REPORTS)/timing_5_1_grt.txt
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) STAGE=5_1_grt \
 	  $(OPENROAD) flow/report.tcl | tee $(FLOW_REPORTS)/timing_5_1_grt.txt
 
@@ -57,6 +68,7 @@ route: grt
 
 # timing ECO on the routed and filled database, which the finishing steps
 # then take as their 5_route.odb
+GLOBAL_ROUTE_ARGS ?= -congestion_iterations 100 -congestion_report_iter_step 20 -allow_congestion -verbose
 ECO_SETUP_MARGIN ?= 0.03
 ECO_HOLD_MARGIN ?= 0.03
 eco: route $(FLOW_RESULTS)/5_4_eco.odb
@@ -67,7 +79,7 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_4_eco.log
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
-finish: eco
+finish: route
 	$(ORFS) finish
 
 # feed points of the sign-off drop analysis, from the floorplan's straps

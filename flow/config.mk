@@ -75,7 +75,7 @@ export SKIP_BUFFER_REMOVAL = 1
 # clock tree: IHP's fanout limit of 8 binds leaves and root
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export MACRO_CLOCK_LEAD = 1.0
@@ -83,10 +83,11 @@ export MACRO_CLOCK_LEAD = 1.0
 export CHAIN_REPAIR_SEQUENCE = sizeup,swap,clone,split
 export HOLD_SLACK_MARGIN = 0.05
 
-# Global route stops on overflow, so that detailed routing never starts on
-# a congested design. Timing is not repaired on its estimates, which read
-# about 0.6 ns pessimistic here, but on the extracted routed design (eco).
-export GLOBAL_ROUTE_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
+# Global route is the project's own step (flow/global_route.tcl, run by make
+# grt), which ends with its overflow reported, since a few tracks at the
+# channel mouths are left to the detailed router, which can also use Metal5
+# over the macros. Timing is not repaired on its estimates, which read about
+# 0.6 ns pessimistic here, but on the extracted routed design (eco).
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

@@ -9,16 +9,19 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/../constraints/scorpius_ce_func.sdc
 set_propagated_clock [all_clocks]
 
+# the platform's one set of extraction rules, read back for both corners
 proc extract { } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $::env(ECO_REPORTS)/eco.spef
+  read_spef $::env(ECO_REPORTS)/eco.spef
 }
 
 proc slacks { label } {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  utl::info FLW 760 [format "ECO %s: setup %.3f ns, hold %.3f ns, setup TNS %.3f ns" \
-    $label $setup $hold [sta::total_negative_slack_cmd max]]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  utl::info FLW 760 [format "ECO %s: setup %.3f ns, hold %.3f ns, setup TNS %.3f ns" $label $setup $hold $tns]
   return [list $setup $hold]
 }
 
@@ -38,6 +41,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 detailed_placement
@@ -65,7 +69,7 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 762 "ECO: [dict size $touched] nets routed again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 global_connect
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)

@@ -5,7 +5,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # about a fifth of it there, so the channels' Metal5 is left underated: the
 # detailed router can spread the mouths' wires over the macros. Metal5 carries
 # few vias elsewhere.
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0

@@ -60,6 +60,8 @@ SIGNOFF_PINNING = CHECKS_CPUS=$(FLOW_CPUS) SCAN_CPUS=$(FLOW_CPUS) SCAN_JOBS=$(FL
 
 signoff:
 	rm -f $(SIGNOFF_SUMMARY)
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff-checks

@@ -25,3 +25,10 @@ flow-08,BIST read registered per group,3_place,-2.64,-439,n/a,n/a,n/a,n/a,tracke
 judge-06,BIST read registered per group,3_3_place_gp,n/a,n/a,n/a,6788,n/a,n/a,global route of the globally placed database; column 3905 and third pair 2125
 judge-07,BIST read registered per group,3_3_place_gp,n/a,n/a,n/a,7606,n/a,n/a,as judge-06 on flow-07; column 6492
 judge-08,BIST read registered per group,3_3_place_gp,n/a,n/a,n/a,12761,n/a,n/a,as judge-06 on flow-08; column 9613
+flow-09,column of three pairs,3_place,-0.04,-0.04,n/a,5086,n/a,n/a,69349 cells; overflow of the globally placed database routed with 15 iterations; vertical over the column on nets with loads in two pairs
+flow-10,column; Booth in the stream units,3_place,-0.02,-0.04,n/a,5615,n/a,845961,61349 cells; overflow as flow-09
+flow-11,mouth buffers (615); BIST pins east,3_place,-0.10,-0.16,n/a,0,n/a,n/a,overflow 2874 at Metal3/Metal5 adjustment 0.30/0.30 and 0 at 0.20/0.0 (15 iterations)
+flow-11,mouth buffers (615); BIST pins east,4_cts,-0.04,-0.17,0.05,226,n/a,n/a,1593 hold buffers; rebuffer chains removed after repair; 226 overflow at the mouths (15 iterations)
+flow-12,mouth buffers for gathering cells (807),3_place,-0.07,-0.42,n/a,n/a,n/a,n/a,check_floorplan passes; no signal net in two pairs
+flow-12,mouth buffers for gathering cells (807),4_cts,-0.27,-1.67,0.05,n/a,n/a,n/a,1550 hold buffers; macros 0.66 ns ahead at slow
+flow-12,mouth buffers for gathering cells (807),5_1_grt,n/a,n/a,n/a,41,n/a,n/a,30 iterations; all at the three mouths; the flow stopped on overflow and was run again with it allowed

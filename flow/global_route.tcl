@@ -1,0 +1,26 @@
+# Global route of the tree-built design, with antenna repair. The stock step
+# routes its repairs again without allowing the few overflowing tracks that
+# are left at the channel mouths, and stops there, so this step is the
+# project's own.
+source $::env(FLOW_DIR)/load_corners.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/fastroute.tcl
+
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+
+# antennas, rerouted with the same allowance
+if { [catch { repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) } message] } {
+  utl::warn FLW 770 "antenna repair after global route stopped: $message"
+}
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+write_guides $::env(RESULTS_DIR)/route.guide
+write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -89,7 +89,6 @@ export HOLD_SLACK_MARGIN = 0.05
 # over the macros. Timing is not repaired on its estimates, which read about
 # 0.6 ns pessimistic here, but on the extracted routed design (eco).
 export SKIP_INCREMENTAL_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route and fill; decap cells break Metal1 spacing next to fill
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -1,4 +1,4 @@
-# Global route of the tree-built design, with antenna repair. The stock step
+# Global route of the tree-built design. The stock step
 # routes its repairs again without allowing the few overflowing tracks that
 # are left at the channel mouths, and stops there, so this step is the
 # project's own.
@@ -14,10 +14,9 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 
-# antennas, rerouted with the same allowance
-if { [catch { repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) } message] } {
-  utl::warn FLW 770 "antenna repair after global route stopped: $message"
-}
+# Antennas are repaired after detailed routing. Repair here reroutes through
+# the global router, which stops on the mouths' few overflowing tracks
+# (GRT-0232) and leaves the design unrouted.
 global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

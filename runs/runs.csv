@@ -30,5 +30,6 @@ flow-10,column; Booth in the stream units,3_place,-0.02,-0.04,n/a,5615,n/a,84596
 flow-11,mouth buffers (615); BIST pins east,3_place,-0.10,-0.16,n/a,0,n/a,n/a,overflow 2874 at Metal3/Metal5 adjustment 0.30/0.30 and 0 at 0.20/0.0 (15 iterations)
 flow-11,mouth buffers (615); BIST pins east,4_cts,-0.04,-0.17,0.05,226,n/a,n/a,1593 hold buffers; rebuffer chains removed after repair; 226 overflow at the mouths (15 iterations)
 flow-12,mouth buffers for gathering cells (807),3_place,-0.07,-0.42,n/a,n/a,n/a,n/a,check_floorplan passes; no signal net in two pairs
-flow-12,mouth buffers for gathering cells (807),4_cts,-0.27,-1.67,0.05,n/a,n/a,n/a,1550 hold buffers; macros 0.66 ns ahead at slow
-flow-12,mouth buffers for gathering cells (807),5_1_grt,n/a,n/a,n/a,41,n/a,n/a,30 iterations; all at the three mouths; the flow stopped on overflow and was run again with it allowed
+flow-12,mouth buffers for gathering cells (807),4_cts,-0.27,-1.67,0.05,n/a,n/a,n/a,first tree with repeaters every 100 um; 1550 hold buffers; macros 0.66 ns ahead at slow
+flow-12,mouth buffers for gathering cells (807),5_1_grt,n/a,n/a,n/a,41,n/a,n/a,stock step on the first tree; 30 iterations; all at the three mouths; the stock step then stopped in its incremental reroute
+flow-12,mouth buffers for gathering cells (807),4_cts,-0.05,-0.11,0.05,n/a,n/a,n/a,tree again with repeaters every 200 um; 1536 hold buffers; macros 0.48 ns ahead at slow

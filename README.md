@@ -9,61 +9,82 @@ the equalizer exactly 32 cycles after it arrived. It is one flat block on IHP
 SG13G2 with a 117.5 MHz core clock, a 50 MHz AHB-Lite fabric clock and six
 512x64 single-port SRAMs.
 
-![Placed design, run flow-06](doc/images/placed.png)
+![Layout of run flow-12](doc/images/placed.png)
 
-The picture is the placed design of run flow-06: two macro pairs in the
-north-west column, the third pair on the south edge beyond the corridor, the
-PLL keep-out at the north-east corner, and the standard cells around them.
+The picture is run flow-12: the six macros as three pairs in one column on
+the west edge, each pair's channel opening east, the PLL keep-out at the
+north-east corner, and the standard cells east of the column.
 
-The design is **not signed off**. No routed database exists yet, because
-global routing still overflows over the macro column (see Status).
+The design is **not signed off**. See Status for what is open.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Function, bit-exact against the model | every bench run passes | 11 of 11 runs pass | `make function`, commit 6353ff9 |
+| Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass | `make function` |
 | Throughput | one result per cycle over a burst | output_rate_pct 100 | same |
 | Latency | at most 32 cycles, fixed | latency_cycles 32, every carrier | same |
 | Coverage | 90% of lines and branches | passes | same |
-| Mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (open), control passes | same |
-| Core clock, setup, slow corner | 8.51 ns, WNS no worse than -0.43 ns placed | placed WNS 0.00 ns, after the tree -0.08 ns | flow-06 |
-| Global route | no overflow | 10,201 overflowing tracks, 8,075 over the macros | flow-06 |
-| Idle power | at most 15% of full load | 6.49% (estimate), 2.45 of 37.77 mW | `make power`, synthesized netlist of flow-06, typical corner |
-| One-branch 2K power | at most 60% of full load | 53.89% (estimate), 20.35 mW | same |
+| Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 18 of 20 | same |
+| Cells | about 31,000 planned, 62,000 ceiling | 61,349 without ABC buffers (845,961 um2) | flow-12 synthesis |
+| Core clock, setup, slow corner | 8.51 ns, placed WNS no worse than -0.43 ns | placed -0.07 ns, after the tree -0.05 ns | flow-12 |
+| Hold, fast corner | met | +0.05 ns after the tree (flow's estimate) | flow-12 |
+| Global route | no overflow | 3 tracks, at the channel mouths | flow-12 |
+| Outline | about 1.6:1, 52% starting utilization | die 2469.60 x 1546.02 um, core 2450.40 x 1530.90 um | RTL freeze |
+| Idle power | at most 15% of full load | 14.82% (estimate), 9.76 of 65.85 mW | `make power`, clock-tree netlist of flow-12, typical corner |
+| One-branch 2K power | at most 60% of full load | 58.10% (estimate), 38.26 mW | same |
 | Flip-flops behind clock gates | at least 90% | 95.48% | `make gated`, same netlist |
-| Cells | about 31,000 planned, 62,000 ceiling | 69,349 without ABC buffers (917,166 um2) | flow-06 synthesis |
-| Outline | about 1.6:1, 52% starting utilization | die 2513.28 x 1572.48 um, core 2494.08 x 1557.36 um | flow-06 |
-| Hold at the fast corner, IR drop, DRC, LVS, antennas | sign-off | not run | |
+| Routing, DRC, LVS, antennas, IR drop, sign-off timing | sign-off | detailed routing of flow-12 running when this was written; not yet judged | |
 
-The power figures come from a zero-delay gate-level run of the workload on the
-synthesized netlist at the typical corner, without wires, clock tree or scan,
-so they are estimates until the routed netlist and its parasitics exist. The
-SRAMs' own power is left out, as the specification asks.
+Timing figures are from the flow's own reports (`make flow-report`) at the
+slow corner with scan flip-flops, clock gates, 5% derate and 0.26 ns
+uncertainty, with parasitics estimated from placement. The power figures come
+from the testbench's workload run on the clock-tree netlist of flow-12, with
+parasitics estimated from placement, at the typical corner, so they are
+estimates until the routed netlist and its extracted parasitics are used.
+The SRAMs' own power is left out, as the specification asks.
+
+## RTL freeze
+
+The RTL is frozen as of this revision. Its synthesized cell area is
+845,961 um2 (61,349 cells without the buffers that ABC inserts), and the six
+macros take 900,614 um2. At a starting utilization of 52% over the core less
+the PLL keep-out and an aspect of 1.6:1 they give a die of
+2469.60 x 1546.02 um and a core of 2450.40 x 1530.90 um from (9.60, 7.56),
+with the keep-out from (1724.64, 1001.70) to the die's north-east corner
+(735.36 x 536.76 um of core). Later RTL changes need a reason from a report,
+a review or a failing test.
 
 ## Status
 
 The specification, the model, the RTL at full size (TAPS = 3), the
 self-checking testbench, the unit benches of the crossings and the BIST
-hand-over, the constraints of both modes and the flow through placement and
-the clock tree are in place. The bench passes bit-exactly in every run, and
-`signoff run --early` passes on the placed database.
+hand-over, the constraints of both modes and the flow through global routing
+are in place. The bench passes bit-exactly in every run, mutants and coverage
+pass, and `signoff run --early` passes on the placed database of flow-12.
 
-Open items, each also in `signoff/pending` or in the table above:
+The floorplan changed in this revision. The plan's two-pair column with the
+third pair on the south edge overflowed in every global route. All three
+pairs now stand as one column on the west edge, every net that reaches into
+two pairs is fed from a buffer at each pair's channel mouth, and global
+routing is down from 10,201 overflowing tracks (flow-06) to 3 (flow-12), see
+`runs/flow-09-macro-column.rst`.
 
-- Global routing does not converge. Most overflow is vertical over the macro
-  column, where the macros leave no vertical track: buses between the column's
-  channels and the logic south of the column are routed straight across the
-  macros. Registers fixed in the channels (flow-07) and a region for the
-  tracker (flow-08) did not help (runs/flow-07-channel-registers.rst), and the
-  flow stays at the settings of flow-06.
-- The design has 69,349 cells against a plan of 31,000 and a ceiling of
-  62,000. The interpolator, tracker and slope normalizer are each two to five
-  times their planned size.
-- Mutants: 24 of 30 are caught where 26 are needed. The survivors and their
-  reasons are listed in `signoff/pending`.
-- Clock tree to sign-off (detailed route, GDS, a whole sign-off run, hand-off
-  views, IR drop) has not been run. The RTL is not frozen.
+Open items, each also in `signoff/pending`:
+
+- Global routing leaves 3 overflowing tracks at the channel mouths, which
+  are left to the detailed router. The stock global route step stops on them
+  in its incremental reroute, so the flow has its own step, and antennas are
+  repaired after detailed routing only.
+- No routed database has been judged by sign-off yet, so routing, DRC, LVS,
+  antennas, IR drop, extracted timing in both modes and the hand-off views
+  are open. `make signoff` has not been run end to end.
+- The idle power estimate meets its target by 0.18 points only. The clock
+  tree above the gates, which runs in idle, draws most of it, and the
+  balancing buffers that the tree builder puts above the gates are about a
+  third of that.
+- The testbench cannot see a one-LSB error of the gain K1 on a negative
+  predicted P01, which needs an exact rounding tie that no case reaches.
 
 ## Repository
 
@@ -103,7 +124,12 @@ constraint, macro and supply checks, the floorplan and scan check, and
 | `make units` | unit benches of the crossings and the BIST hand-over |
 | `make xcheck` | four-state simulation, no unknown control output after reset |
 | `make synth` | synthesis, with the cell count by unit |
-| `make place`, `make cts`, `make grt` | placement, clock tree, global route |
+| `make place`, `make cts`, `make grt`, `make route` | placement, clock tree, global route, detailed route |
+| `make eco`, `make finish` | timing ECO on the routed database, fill and GDS |
+| `make views` | GDS, LEF, Liberty of both corners, netlists, SPEF and SDC of both modes |
+| `make feeds` | the IR-drop feed points of sign-off, from the floorplan's straps |
+| `make scan-shift` | shift through every scan chain of the final database |
+| `make signoff` | the whole flow to GDS, the views, `signoff run` and the project's own checks |
 | `make flow-report STAGE=3_place` | slow-corner timing of a stage |
 | `make power`, `make gated` | power in the three workload windows, gated flip-flops |
 | `make ci-flow`, `make ci-floorplan`, `make ci-early` | the flow checks that CI runs |

@@ -11,7 +11,7 @@ SG13G2 with a 117.5 MHz core clock, a 50 MHz AHB-Lite fabric clock and six
 
 ![Layout of run flow-12](doc/images/placed.png)
 
-The picture is run flow-12: the six macros as three pairs in one column on
+The picture is the placed design of run flow-12: the six macros as three pairs in one column on
 the west edge, each pair's channel opening east, the PLL keep-out at the
 north-east corner, and the standard cells east of the column.
 

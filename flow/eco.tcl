@@ -39,6 +39,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Port nets and their buffers stay as routed. A rerouted port net came back
+# from the incremental global route with a wire that the detailed router
+# rejects as non-orthogonal (DRT-1010).
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 repair_design

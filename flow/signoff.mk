@@ -45,8 +45,10 @@ $(addprefix views-,$(VIEWS_SESSIONS)): views-%: $(VIEWS_MACRO_LIBS)
 	  VIEWS_RCX=$(VIEWS_RCX) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/$*.log
 	@$(call views_check,$*)
 
-# full sign-off from the checkout: the flow to GDS with its ECO, the views,
-# the sign-off command and the project's own checks
+# Full sign-off from the checkout: the flow to GDS, the views, the sign-off
+# command and the project's own checks. The timing ECO on the routed database
+# (make eco) is left out while its incremental detailed route stops on the
+# macro pins' access wires (DRT-1010).
 SIGNOFF_OUT ?= build/signoff/scorpius_ce
 SIGNOFF_SUMMARY ?= build/signoff/summary.txt
 SIGNOFF_ARGS ?=
@@ -61,7 +63,6 @@ SIGNOFF_PINNING = CHECKS_CPUS=$(FLOW_CPUS) SCAN_CPUS=$(FLOW_CPUS) SCAN_JOBS=$(FL
 signoff:
 	rm -f $(SIGNOFF_SUMMARY)
 	$(MAKE) --no-print-directory route
-	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff-checks

@@ -33,3 +33,5 @@ flow-12,mouth buffers for gathering cells (807),3_place,-0.07,-0.42,n/a,n/a,n/a,
 flow-12,mouth buffers for gathering cells (807),4_cts,-0.27,-1.67,0.05,n/a,n/a,n/a,first tree with repeaters every 100 um; 1550 hold buffers; macros 0.66 ns ahead at slow
 flow-12,mouth buffers for gathering cells (807),5_1_grt,n/a,n/a,n/a,41,n/a,n/a,stock step on the first tree; 30 iterations; all at the three mouths; the stock step then stopped in its incremental reroute
 flow-12,mouth buffers for gathering cells (807),4_cts,-0.05,-0.11,0.05,n/a,n/a,n/a,tree again with repeaters every 200 um; 1536 hold buffers; macros 0.48 ns ahead at slow
+flow-12,mouth buffers for gathering cells (807),5_1_grt,-1.40,-131.09,n/a,3,n/a,n/a,own global route step; 100 iterations; timing on global-route parasitics
+flow-12,mouth buffers for gathering cells (807),5_route,-1.018,-5.80,-0.165,n/a,0,n/a,detailed route 0 violations after antenna repair; timing on the ECO session's extraction; ECO repair to +0.03/+0.03 not routed (DRT-1010)

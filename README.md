@@ -34,7 +34,7 @@ The design is **not signed off**. See Status for what is open.
 | Idle power | at most 15% of full load | 14.82% (estimate), 9.76 of 65.85 mW | `make power`, clock-tree netlist of flow-12, typical corner |
 | One-branch 2K power | at most 60% of full load | 58.10% (estimate), 38.26 mW | same |
 | Flip-flops behind clock gates | at least 90% | 95.48% | `make gated`, same netlist |
-| Routing, DRC, LVS, antennas, IR drop, sign-off timing | sign-off | detailed routing of flow-12 running when this was written; not yet judged | |
+| Routing, DRC, LVS, antennas, IR drop, sign-off timing | sign-off | routed with 0 router violations; setup -1.018 ns and hold -0.165 ns on the flow's own extraction; no GDS, not judged by sign-off | flow-12 |
 
 Timing figures are from the flow's own reports (`make flow-report`) at the
 slow corner with scan flip-flops, clock gates, 5% derate and 0.26 ns
@@ -76,9 +76,14 @@ Open items, each also in `signoff/pending`:
   are left to the detailed router. The stock global route step stops on them
   in its incremental reroute, so the flow has its own step, and antennas are
   repaired after detailed routing only.
-- No routed database has been judged by sign-off yet, so routing, DRC, LVS,
-  antennas, IR drop, extracted timing in both modes and the hand-off views
-  are open. `make signoff` has not been run end to end.
+- flow-12 is routed (0 router violations after antenna repair), but its
+  extracted timing misses setup by 1.018 ns and hold by 0.165 ns. The timing
+  ECO (`make eco`) repairs both on the routed database, but its incremental
+  detailed route stops on the macro pins' access wires (DRT-1010), and a
+  repair at global route stopped on the mouths' overflow (GRT-0232). No GDS
+  has been written, so DRC, LVS, antennas, IR drop, sign-off timing in both
+  modes and the hand-off views are open. `make signoff` has not been run end
+  to end.
 - The idle power estimate meets its target by 0.18 points only. The clock
   tree above the gates, which runs in idle, draws most of it, and the
   balancing buffers that the tree builder puts above the gates are about a

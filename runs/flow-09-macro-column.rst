@@ -156,5 +156,15 @@ What went unchecked
 
 The overflow figures of the globally placed databases come from an
 unlegalized placement. The Metal5 finding rests on the global router's
-resource table and a copy without straps, not on its source. No run of this
-record reached detailed routing when it was written.
+resource table and a copy without straps, not on its source.
+
+flow-12 was then routed globally by the project's own step (3 overflowing
+tracks after 100 iterations) and in detail with 0 violations after antenna
+repair. Its extracted timing missed setup by 1.018 ns and hold by 0.165 ns.
+The ECO repaired both to +0.03 ns in its session, but its incremental
+detailed route stopped on the access wires of the macro pins::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(20.88, 743.09) end=(20.64, 744.66), layer Metal2 on net net2219
+
+A repair at global route instead stopped on the mouths' overflow
+(GRT-0232). No GDS was written and sign-off did not judge the layout.

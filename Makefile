@@ -41,19 +41,21 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
+# setup is repaired on the global route's parasitics, which read pessimistic
+# against extraction, so no margin is added there
+GRT_SETUP_MARGIN ?= 0
 grt: cts $(FLOW_RESULTS)/5_1_grt.odb
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl flow/fastroute.tcl
 	mkdir -p $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) FLOW_SDC=$(CURDIR)/constraints/scorpius_ce_func.sdc \
-	  GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" HOLD_SLACK_MARGIN=0.05 \
+	  GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" HOLD_SLACK_MARGIN=0.05 GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) \
+	  CHAIN_REPAIR_SEQUENCE=sizeup,swap,clone,split \
 	  $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_1_grt.log
 	test -s $@
 	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_RESULTS)/5_1_grt.sdc
 	grep -A9 'GRT-0096' $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_1_grt.log \
 	  | grep '^Total' | tail -1 | tee $(FLOW_REPORTS)/grt_overflow.txt
-	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) STAGE=5_1_grt \
-	  $(OPENROAD) flow/report.tcl > $(FLOW_REPORTS)/timing_5_1_grt.txt
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) STAGE=5_1_grt \
 	  $(OPENROAD) flow/report.tcl | tee $(FLOW_REPORTS)/timing_5_1_grt.txt
 
@@ -76,6 +78,7 @@ eco: route $(FLOW_RESULTS)/5_4_eco.odb
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_REPORTS=$(FLOW_REPORTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  $(if $(ECO_SPEF_DIR),ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_SPEF_DIR)/fast_1p32V_m40C.spef) \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_4_eco.log
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 

@@ -9,8 +9,15 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/../constraints/scorpius_ce_func.sdc
 set_propagated_clock [all_clocks]
 
-# the platform's one set of extraction rules, read back for both corners
+# Sign-off's own parasitics of the same database are read where a sign-off
+# run left them, one file a corner. Otherwise the platform's one set of
+# extraction rules is read back for both corners.
 proc extract { } {
+  if { [info exists ::env(ECO_SPEF_SLOW)] && ![info exists ::eco_routed] } {
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+    return
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
   write_spef $::env(ECO_REPORTS)/eco.spef
@@ -33,10 +40,24 @@ if { $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) } {
   exit
 }
 
-# cell places and masters before the repair
+# cell places and masters, and each net's pins, before the repair
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # Port nets and their buffers stay as routed. A rerouted port net came back
@@ -76,6 +97,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Pin swaps and removed buffers change a net's pins without moving a cell,
+# and a wire left on such a net ends on pins it no longer has, which the
+# detailed router rejects (DRT-1010).
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$net getSigType] in {POWER GROUND} || [dict exists $touched $name] } {
+    continue
+  }
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] } {
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
@@ -86,10 +119,21 @@ utl::info FLW 762 "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion
 global_connect
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+
+# rerouted long nets can break the antenna rule again
+for { set round 1 } { $round <= 3 } { incr round } {
+  set violations [check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas_$round.log]
+  if { $violations == 0 } {
+    break
+  }
+  repair_antennas
+  detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc_$round.rpt -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+set ::eco_routed 1
 extract
 slacks "after"
 write_db $::env(ECO_OUTPUT)

@@ -41,16 +41,12 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-# setup is repaired on the global route's parasitics, which read pessimistic
-# against extraction, so no margin is added there
-GRT_SETUP_MARGIN ?= 0
 grt: cts $(FLOW_RESULTS)/5_1_grt.odb
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl flow/fastroute.tcl
 	mkdir -p $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) FLOW_SDC=$(CURDIR)/constraints/scorpius_ce_func.sdc \
-	  GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" HOLD_SLACK_MARGIN=0.05 GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) \
-	  CHAIN_REPAIR_SEQUENCE=sizeup,swap,clone,split \
+	  GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" HOLD_SLACK_MARGIN=0.05 \
 	  $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_1_grt.log
 	test -s $@
 	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_RESULTS)/5_1_grt.sdc

@@ -84,10 +84,10 @@ export CHAIN_REPAIR_SEQUENCE = sizeup,swap,clone,split
 export HOLD_SLACK_MARGIN = 0.05
 
 # Global route is the project's own step (flow/global_route.tcl, run by make
-# grt). It repairs slew, load, setup and hold on the global route and routes
-# the repairs again while allowing the few overflowing tracks at the channel
-# mouths, which the detailed router clears with Metal5 over the macros. The
-# stock step's own repair is therefore skipped.
+# grt), which ends with its overflow reported, since a few tracks at the
+# channel mouths are left to the detailed router. Timing is not repaired on
+# its estimates, whose detours round the mouths read several nanoseconds of
+# false clock latency, but on the extracted routed design (make eco).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # detailed route and fill; decap cells break Metal1 spacing next to fill

@@ -75,7 +75,7 @@ foreach bterm [$block getBTerms] {
 }
 
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -congestion_iterations 3 -allow_congestion
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
@@ -116,7 +116,7 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 762 "ECO: [dict size $touched] nets routed again"
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -congestion_iterations 30 -allow_congestion
 global_connect
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
 

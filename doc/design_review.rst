@@ -32,7 +32,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - high
      - Two pairs in a north-west column and the third pair on the south edge beyond a 120 um corridor, with the registers and AHB pins east of it. That floorplan overflowed in every global route (flow-01 to flow-08). The outline set from the measured cell area is over 1,520 um tall, so all three pairs now stand as one column on the west edge (reviewed as F1 to F8).
      - ``scripts/check_floorplan.py`` in CI and the placed layout picture
-     - RESULT_R2
+     - passes on the placed database of flow-13: three pairs in one column at the west edge, clear of the keep-out, channels of 107.3 um where 104.4 um are needed, picture in the README
    * - R3
      - The macro's Liberty times A_DOUT only from A_CLK, so a BIST read clocked by hclk shows as a false clk to hclk crossing, or goes untimed.
      - high
@@ -146,19 +146,19 @@ function in ``model/test_model.py``, and flow runs by their record in
      - high
      - The outline is frozen with the RTL at 845,961 um2 of cells, which leaves a strip of 49 um below the column. The floorplan stops with an error when the strip is under 30 um, and the floorplan check tests it.
      - ``scripts/check_floorplan.py`` in CI
-     - RESULT_F2
+     - passes on flow-13, strip of 49.1 um
    * - F3
      - BIST pins below the column put their registers in the strip, from which the wires to the lowest pair run up through its lower macro.
      - medium
      - All ``bist_`` pins are on the south edge east of the column.
      - ``scripts/check_floorplan.py`` in CI
-     - RESULT_F3
+     - passes on flow-13, every pin on its edge and span
    * - F4
      - The change explained only part of the earlier overflow and came without a trial route.
      - medium
      - Judged by a global route of the placed design before detailed routing.
      - run record of the column floorplan in ``runs/``
-     - RESULT_F4
+     - recorded in ``runs/flow-09-macro-column.rst``, global routes of the placed databases of flow-06 to flow-11 compared
    * - F5
      - A partial blockage does not hold the read-capture registers at the macro pins, and A_DOUT allows about 350 um of wire before it needs a buffer.
      - medium
@@ -170,7 +170,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - low
      - Rows end 2 um from each macro, so a gap under 7.78 um keeps no row. The floorplan check tests the gap.
      - ``scripts/check_floorplan.py`` in CI
-     - RESULT_F6
+     - passes on flow-13, gaps of 5.22 um and no row between pairs
    * - F7
      - The macro clock travels 1.6 to 2.6 mm to the three pairs, so the pairs differ by up to 0.45 ns and the derate acts on long unshared paths.
      - low

@@ -109,6 +109,20 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# Wires that reach a macro pin from off the routing grid are read back as
+# non-orthogonal by the incremental detailed router (DRT-1010), so every net
+# on a macro pin is routed again as well.
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {

@@ -1,6 +1,10 @@
 include = ["signoff/scorpius_ce.limits.toml", "signoff/scorpius_ce.feeds.toml"]
 design = "design.json"
 
+# the flat layout of 2.5 by 1.5 mm takes the decks and extraction far past a
+# small block's time-outs
+patience = 3
+
 # the flow's variant and the stage whose database is judged; -D layout=3_place
 # while the block is not yet routed
 [vars]

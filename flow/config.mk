@@ -10,6 +10,7 @@ export PLATFORM = ihp-sg13g2
 export MACRO_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
 export MACRO_VIEWS ?= $(WORK_HOME)/macro_views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(MACRO_NAME).gds
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(MACRO_VIEWS)/$(MACRO_NAME)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \

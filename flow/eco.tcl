@@ -60,9 +60,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Port nets and their buffers stay as routed. A rerouted port net came back
-# from the incremental global route with a wire that the detailed router
-# rejects as non-orthogonal (DRT-1010).
+# port nets and their buffers keep their cells
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
@@ -109,9 +107,15 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# Wires that reach a macro pin from off the routing grid are read back as
-# non-orthogonal by the incremental detailed router (DRT-1010), so every net
-# on a macro pin is routed again as well.
+# Wires that reach a macro pin or a port from off the routing grid are read
+# back as non-orthogonal by the incremental detailed router (DRT-1010), so
+# every net on a macro pin or a port is routed again as well.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+    dict set touched [$net getName] $net
+  }
+}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue

@@ -67,15 +67,31 @@ route: grt
 # timing ECO on the routed and filled database, which the finishing steps
 # then take as their 5_route.odb
 GLOBAL_ROUTE_ARGS ?= -congestion_iterations 100 -congestion_report_iter_step 20 -allow_congestion -verbose
-ECO_SETUP_MARGIN ?= 0.03
-ECO_HOLD_MARGIN ?= 0.03
+ECO_SETUP_MARGIN ?= 0.10
+ECO_HOLD_MARGIN ?= 0.05
 eco: route $(FLOW_RESULTS)/5_4_eco.odb
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
+# The ECO repairs against sign-off's parasitics where ECO_SPEF_DIR names a
+# sign-off run's folder, otherwise against the flow's own extraction, which
+# runs in a session of its own. The repaired database is extracted again for
+# its report.
+ECO_SPEF_DIR ?=
+ECO_SPEF_SLOW = $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/slow_1p08V_125C.spef,$(FLOW_REPORTS)/5_3_fillcell.spef)
+ECO_SPEF_FAST = $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/fast_1p32V_m40C.spef,$(FLOW_REPORTS)/5_3_fillcell.spef)
+ECO_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_4_eco.log
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_antennas.tcl flow/extract.tcl flow/clock_fanout.tcl
+	$(if $(ECO_SPEF_DIR),,EXTRACT_ODB=$< EXTRACT_SPEF=$(ECO_SPEF_SLOW) \
+	  $(OPENROAD) flow/extract.tcl > $(FLOW_REPORTS)/timing_5_3_fillcell.txt)
 	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_REPORTS=$(FLOW_REPORTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	  $(if $(ECO_SPEF_DIR),ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_SPEF_DIR)/fast_1p32V_m40C.spef) \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_4_eco.log
+	  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOG)
+	test -s $@
+	ECO_OUTPUT=$@ ECO_REPORTS=$(FLOW_REPORTS) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(ECO_LOG:.log=_antennas.log)
+	EXTRACT_ODB=$@ EXTRACT_SPEF=$(FLOW_REPORTS)/5_4_eco.spef \
+	  $(OPENROAD) flow/extract.tcl > $(FLOW_REPORTS)/timing_5_4_eco.txt
+	grep 'FLW-0770' $(FLOW_REPORTS)/timing_5_4_eco.txt
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 finish: route
@@ -90,14 +106,15 @@ flow-report:
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) STAGE=$(STAGE) \
 	  $(OPENROAD) flow/report.tcl | tee $(FLOW_REPORTS)/timing_$(STAGE).txt
 
-# layout picture of the placed design for the README
-FLOW_IMAGE = $(FLOW_WORK)/images/scorpius_ce_placed.png
+# layout picture of a stage for the README
+IMAGE_STAGE ?= 6_final
+FLOW_IMAGE = $(FLOW_WORK)/images/scorpius_ce_$(IMAGE_STAGE).png
 flow-image:
 	mkdir -p $(dir $(FLOW_IMAGE))
-	echo "read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_WORK)/images/3_place.def" | $(OPENROAD)
-	taskset -c $(FLOW_CPUS) klayout -zz -r flow/layout_image.py -rd layout=$(FLOW_WORK)/images/3_place.def \
+	echo "read_db $(FLOW_RESULTS)/$(IMAGE_STAGE).odb; write_def $(FLOW_WORK)/images/$(IMAGE_STAGE).def" | $(OPENROAD)
+	taskset -c $(FLOW_CPUS) klayout -zz -r flow/layout_image.py -rd layout=$(FLOW_WORK)/images/$(IMAGE_STAGE).def \
 	  -rd png=$(FLOW_IMAGE) -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2
-	rm $(FLOW_WORK)/images/3_place.def
+	rm $(FLOW_WORK)/images/$(IMAGE_STAGE).def
 
 # CI: through placement, whose global step stitches the chains, then the
 # design's constraints, macros and supplies

@@ -77,6 +77,10 @@ if { [lindex $best 0] ne [$core_input getNet] } {
   utl::info FLW 731 [format "Macro clock: macros now at %.3f ns" [mean_arrival $macro_clock_pins]]
 }
 
+source $::env(FLOW_DIR)/clock_fanout.tcl
+split_clock_nets 8 500 sg13g2_buf_16
+estimate_parasitics -placement
+
 repair_timing_helper
 
 # Setup repair can string dozens of rebuffer cells on one side path and then

@@ -45,10 +45,10 @@ $(addprefix views-,$(VIEWS_SESSIONS)): views-%: $(VIEWS_MACRO_LIBS)
 	  VIEWS_RCX=$(VIEWS_RCX) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/$*.log
 	@$(call views_check,$*)
 
-# Full sign-off from the checkout: the flow to GDS, the views, the sign-off
-# command and the project's own checks. The timing ECO on the routed database
-# (make eco) is left out while its incremental detailed route stops on the
-# macro pins' access wires (DRT-1010).
+# Full sign-off from the checkout: the flow to GDS, a timing ECO on
+# sign-off's parasitics of the routed design, the finishing steps again, the
+# views, the sign-off command and the project's own checks. The parasitics
+# check of the first pass may fail; only its files are used.
 SIGNOFF_OUT ?= build/signoff/scorpius_ce
 SIGNOFF_SUMMARY ?= build/signoff/summary.txt
 SIGNOFF_ARGS ?=
@@ -57,15 +57,25 @@ SIGNOFF_STEP = flow/signoff_step.sh $(SIGNOFF_SUMMARY)
 SIGNOFF_NETLIST = $(VIEWS_DIR)/scorpius_ce.v
 SIGNOFF_SPEF = $(VIEWS_DIR)/scorpius_ce.spef
 SIGNOFF_PINNING = CHECKS_CPUS=$(FLOW_CPUS) SCAN_CPUS=$(FLOW_CPUS) SCAN_JOBS=$(FLOW_CORES)
+ECO_PARASITICS_OUT = build/signoff/eco_parasitics
 
-.PHONY: signoff signoff-checks
+.PHONY: signoff signoff-checks eco-parasitics
 
 signoff:
 	rm -f $(SIGNOFF_SUMMARY)
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco-parasitics
+	$(MAKE) --no-print-directory eco ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS_OUT)/parasitics
+	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff-checks
+
+eco-parasitics:
+	-taskset -c $(FLOW_CPUS) signoff run signoff/scorpius_ce.toml -j $(FLOW_CORES) -D variant=$(FLOW_VARIANT) \
+	  --only parasitics --out $(ECO_PARASITICS_OUT)
+	test -s $(ECO_PARASITICS_OUT)/parasitics/slow_1p08V_125C.spef
+	test -s $(ECO_PARASITICS_OUT)/parasitics/fast_1p32V_m40C.spef
 
 # Every check runs whatever the others gave, and each leaves one line in the
 # summary. The target fails at the end if any line is not a pass.

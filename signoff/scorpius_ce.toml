@@ -163,3 +163,19 @@ reason = "BIST commands reach the macros only while bist_ready is high, with the
 scheme = "other"
 from = ["u_group*.u_state.u_macro.A_DOUT", "u_group*.u_covariance.u_macro.A_DOUT"]
 reason = "bist_dout loads read data only in BIST and the core's capture registers only in function, so each takes A_DOUT in the domain that clocks the macros"
+
+# bus inputs that no register needs
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "only word transfers are accepted, so the byte address within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells an active transfer (NONSEQ, SEQ) from IDLE and BUSY, and the slave has no burst behaviour"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the register map writes bits 0 to 8 only, the restart bit of CTRL being the highest, so write data above bit 8 is not stored"

@@ -38,7 +38,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - high
      - One clock multiplexer (clk in function, hclk in BIST) ahead of each macro's gate drives both macro clocks, with logically exclusive branches, and bist_dout is registered on hclk beside the memories.
      - sign-off timing of the ``bist_`` ports in func, and ``test=bist``
-     - bench passes; sign-off timing not run yet
+     - bench passes; sign-off of flow-13 passes crossings and times the bist_dout ports in func with 7.1 ns to spare at slow
    * - R4
      - bist_en switched A_BIST_EN on hclk while the core still accessed the macros, and after BIST the macros held test patterns that read as negative covariance.
      - high
@@ -92,7 +92,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - medium
      - Metal5 straps across each macro's full width, with a VDD! and VSS! pair inside the pin-edge band and VDDARRAY! and VSS! straps above it.
      - sign-off grid and ir checks, and the strap check in ``scripts/check_floorplan.py``
-     - the floorplan check passes; sign-off grid and ir not run yet
+     - passes: the floorplan check, and sign-off grid and ir on flow-13 (drop 1.05%)
    * - R13
      - The unit plan summed to 32,000 cells and left out the hold buffers at the macro inputs and the tie cells.
      - low
@@ -164,7 +164,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - medium
      - None beyond the partial blockage. In the first column placement the capture registers sat a median of 175 um and at most 489 um from their pins, and repair buffers only the few over the limit.
      - sign-off slew and capacitance at A_DOUT, and timing of the read path
-     - RESULT_F5
+     - open: sign-off of flow-13 finds A_DOUT pins up to 118 fF against 64 fF at typical, and a core read path ending at covariance_data misses setup
    * - F6
      - A gap between pairs of 3.78 to 7.56 um can hold a row, whose cells reach a mouth only through a narrow passage.
      - low
@@ -176,7 +176,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - low
      - None in the floorplan. The macros' lead is set on the tree as a whole (``flow/post_cts.tcl``), and hold at the macro inputs is repaired at both corners.
      - sign-off setup and hold at the macro pins
-     - RESULT_F7
+     - passes for hold at every corner on flow-13 (+0.016 ns); setup misses by 0.249 ns on a tracker path, not at the macro pins
    * - F8
      - A pair needs about 366 wires at its mouth against about 357 tracks at 70% of Metal3 and Metal5 in a 107 um channel.
      - low

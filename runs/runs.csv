@@ -35,3 +35,9 @@ flow-12,mouth buffers for gathering cells (807),5_1_grt,n/a,n/a,n/a,41,n/a,n/a,s
 flow-12,mouth buffers for gathering cells (807),4_cts,-0.05,-0.11,0.05,n/a,n/a,n/a,tree again with repeaters every 200 um; 1536 hold buffers; macros 0.48 ns ahead at slow
 flow-12,mouth buffers for gathering cells (807),5_1_grt,-1.40,-131.09,n/a,3,n/a,n/a,own global route step; 100 iterations; timing on global-route parasitics
 flow-12,mouth buffers for gathering cells (807),5_route,-1.018,-5.80,-0.165,n/a,0,n/a,detailed route 0 violations after antenna repair; timing on the ECO session's extraction; ECO repair to +0.03/+0.03 not routed (DRT-1010)
+flow-13,RTL frozen (as flow-12),3_place,-0.07,-0.41,n/a,n/a,n/a,n/a,same floorplan and settings as flow-12; FLOORPLAN PASS
+flow-13,RTL frozen (as flow-12),4_cts,-0.05,-0.10,0.05,n/a,n/a,n/a,1502 hold buffers; macros 0.47 ns ahead at slow
+flow-13,RTL frozen (as flow-12),5_1_grt,-3.096,-189.41,-2.778,8,n/a,n/a,global route estimate; detours round the mouths read as clock latency; not repaired
+flow-13,RTL frozen (as flow-12),5_route,-1.305,n/a,-0.437,n/a,0,1180000,sign-off of the unrepaired route (signoff-01); 130 setup endpoints; 0 router violations and 0 antennas
+flow-13,RTL frozen (as flow-12),6_final,-0.249,-2.76,0.016,n/a,0,1186000,after the first ECO round on sign-off parasitics; sign-off FAIL on rtl slack electrical; drc and lvs run apart
+signoff-01,RTL frozen (as flow-12),6_final,-1.305,n/a,-0.437,8,0,1180000,make signoff from a clean checkout without the ECO; SIGNOFF FAIL; drc and lvs pass; scan shift xcheck and gated pass; idle power 15.21% missed

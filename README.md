@@ -9,10 +9,11 @@ the equalizer exactly 32 cycles after it arrived. It is one flat block on IHP
 SG13G2 with a 117.5 MHz core clock, a 50 MHz AHB-Lite fabric clock and six
 512x64 single-port SRAMs.
 
-![Layout of run flow-12](doc/images/placed.png)
+![Routed layout of run flow-13](doc/images/routed.png)
 
-The picture is the placed design of run flow-12: the six macros as three pairs in one column on
-the west edge, each pair's channel opening east, the PLL keep-out at the
+The picture is the routed design of run flow-13 after its first ECO round:
+the six macros as three pairs in one column on the west edge, each pair's
+channel wires leaving east through its mouth, the PLL keep-out at the
 north-east corner, and the standard cells east of the column.
 
 The design is **not signed off**. See Status for what is open.
@@ -26,23 +27,30 @@ The design is **not signed off**. See Status for what is open.
 | Latency | at most 32 cycles, fixed | latency_cycles 32, every carrier | same |
 | Coverage | 90% of lines and branches | passes | same |
 | Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 18 of 20 | same |
-| Cells | about 31,000 planned, 62,000 ceiling | 61,349 without ABC buffers (845,961 um2) | flow-12 synthesis |
-| Core clock, setup, slow corner | 8.51 ns, placed WNS no worse than -0.43 ns | placed -0.07 ns, after the tree -0.05 ns | flow-12 |
-| Hold, fast corner | met | +0.05 ns after the tree (flow's estimate) | flow-12 |
-| Global route | no overflow | 3 tracks, at the channel mouths | flow-12 |
+| Cells | about 31,000 planned, 62,000 ceiling | 61,349 without ABC buffers (845,961 um2) | flow-13 synthesis |
+| Core clock, setup, slow corner | 8.51 ns, placed WNS no worse than -0.43 ns | placed -0.07 ns, after the tree -0.05 ns | flow-13 |
+| Setup, signed off | met at slow in both modes | -0.249 ns, 37 endpoints (first ECO round) | flow-13, `signoff run` |
+| Hold, signed off | met at every corner | +0.016 ns | same |
+| Global route | no overflow | 8 tracks, at the channel mouths; detailed route 0 violations | flow-13 |
+| Routing, antennas, grid, clocks, parasitics | sign-off | pass | flow-13, `signoff run` |
+| Slew, capacitance, fanout | sign-off | 63 slew and 124 capacitance pins over at slow; fanout met | same |
+| Register equivalence with the RTL (`rtl`) | sign-off | 811 of 6,547 registers unproved | same |
+| Static IR drop | at most 3% per rail | 1.05% (12.6 mV) at 312 VDD and 290 VSS feed points | same |
+| DRC, LVS | no violation | pass on signoff-01 (route before the ECO); flow-13 running | signoff-01 |
 | Outline | about 1.6:1, 52% starting utilization | die 2469.60 x 1546.02 um, core 2450.40 x 1530.90 um | RTL freeze |
-| Idle power | at most 15% of full load | 14.82% (estimate), 9.76 of 65.85 mW | `make power`, clock-tree netlist of flow-12, typical corner |
-| One-branch 2K power | at most 60% of full load | 58.10% (estimate), 38.26 mW | same |
+| Idle power | at most 15% of full load | 15.21%, 10.03 of 65.96 mW (missed) | `make power` on signoff-01's final netlist, extracted, typical corner |
+| One-branch 2K power | at most 60% of full load | 58.30%, 38.46 mW | same |
 | Flip-flops behind clock gates | at least 90% | 95.48% | `make gated`, same netlist |
-| Routing, DRC, LVS, antennas, IR drop, sign-off timing | sign-off | routed with 0 router violations; setup -1.018 ns and hold -0.165 ns on the flow's own extraction; no GDS, not judged by sign-off | flow-12 |
 
-Timing figures are from the flow's own reports (`make flow-report`) at the
-slow corner with scan flip-flops, clock gates, 5% derate and 0.26 ns
-uncertainty, with parasitics estimated from placement. The power figures come
-from the testbench's workload run on the clock-tree netlist of flow-12, with
-parasitics estimated from placement, at the typical corner, so they are
-estimates until the routed netlist and its extracted parasitics are used.
-The SRAMs' own power is left out, as the specification asks.
+Placement and clock-tree timing come from the flow's own reports (`make
+flow-report`) at the slow corner with scan flip-flops, clock gates, 5% derate
+and 0.26 ns uncertainty. The signed-off figures are from `signoff run` on
+flow-13's final database (`build/signoff/flow13`), with its own extraction
+at three corners. The power windows come from the testbench's workload run
+on the final netlist of the clean `make signoff` run signoff-01, which has
+no ECO, with its extracted parasitics at the typical corner. The SRAMs' own
+power is left out, as the specification asks. Sign-off's own power figure
+of flow-13 is 45.1 mW over the whole workload.
 
 ## RTL freeze
 
@@ -58,38 +66,44 @@ a review or a failing test.
 ## Status
 
 The specification, the model, the RTL at full size (TAPS = 3), the
-self-checking testbench, the unit benches of the crossings and the BIST
-hand-over, the constraints of both modes and the flow through global routing
-are in place. The bench passes bit-exactly in every run, mutants and coverage
-pass, and `signoff run --early` passes on the placed database of flow-12.
+self-checking testbench, the unit benches, the constraints of both modes and
+the flow to GDS with a timing ECO on the routed database are in place. The
+bench passes bit-exactly in every run, on the RTL and on the final netlist.
 
-The floorplan changed in this revision. The plan's two-pair column with the
-third pair on the south edge overflowed in every global route. All three
-pairs now stand as one column on the west edge, every net that reaches into
-two pairs is fed from a buffer at each pair's channel mouth, and global
-routing is down from 10,201 overflowing tracks (flow-06) to 3 (flow-12), see
-`runs/flow-09-macro-column.rst`.
+flow-13 was routed with 0 violations and no antenna fault, repaired by an
+ECO on sign-off's own parasitics, and finished to GDS. Its sign-off run in
+both modes at all three corners passes 24 checks and fails three (`rtl`,
+`slack`, `electrical`). The clean `make signoff` run signoff-01, before the
+ECO joined it, passed DRC and LVS. See `runs/flow-13-route-eco-signoff.rst`.
 
 Open items, each also in `signoff/pending`:
 
-- Global routing leaves 3 overflowing tracks at the channel mouths, which
-  are left to the detailed router. The stock global route step stops on them
-  in its incremental reroute, so the flow has its own step, and antennas are
-  repaired after detailed routing only.
-- flow-12 is routed (0 router violations after antenna repair), but its
-  extracted timing misses setup by 1.018 ns and hold by 0.165 ns. The timing
-  ECO (`make eco`) repairs both on the routed database, but its incremental
-  detailed route stops on the macro pins' access wires (DRT-1010), and a
-  repair at global route stopped on the mouths' overflow (GRT-0232). No GDS
-  has been written, so DRC, LVS, antennas, IR drop, sign-off timing in both
-  modes and the hand-off views are open. `make signoff` has not been run end
-  to end.
-- The idle power estimate meets its target by 0.18 points only. The clock
-  tree above the gates, which runs in idle, draws most of it, and the
-  balancing buffers that the tree builder puts above the gates are about a
-  third of that.
+- Setup misses by 0.249 ns at 37 endpoints after the first ECO round, and 63
+  pins miss their slew limit and 124 their capacitance limit at the slow
+  corner, mostly on wires of buffers that the ECO added without parasitics.
+  A second round on the first round's own parasitics is the next step.
+- Sign-off's `rtl` check leaves 811 registers unproved, because synthesis
+  recodes a state register without reset, renames registers that reset to
+  one, and merges equal bits. The fix in `flow/synth.tcl` needs a rebuild
+  from synthesis and is not in this revision.
+- Idle power is 15.21% of full load on signoff-01's final netlist, over the
+  15% target. The clock tree above the gates, which runs in idle, draws most
+  of it.
+- Global routing leaves 8 overflowing tracks at the channel mouths, which the
+  detailed router clears. The global router's parasitics there read several
+  nanoseconds of false clock latency, so timing is repaired only after
+  detailed routing.
+- `make signoff` has run once from a clean checkout (signoff-01), before the
+  ECO was part of it. The DRC and LVS of the ECO'd layout were still running
+  when this revision was written.
+- Five mutants survive: two inverted clocks that a zero-delay bench cannot
+  see (15, 16), the missing reset of `u_tracker.pilot_stage` (20), and two
+  enable conditions in `sce_interp` and `sce_bist_port` (97, 104). No better
+  test has been written for them yet.
 - The testbench cannot see a one-LSB error of the gain K1 on a negative
   predicted P01, which needs an exact rounding tie that no case reaches.
+- The SDC sets no slew limit on clock paths, so the project has no clock-slew
+  script of its own. Sign-off's clock-pin slew check passes (81 ps at most).
 
 ## Repository
 
@@ -130,11 +144,12 @@ constraint, macro and supply checks, the floorplan and scan check, and
 | `make xcheck` | four-state simulation, no unknown control output after reset |
 | `make synth` | synthesis, with the cell count by unit |
 | `make place`, `make cts`, `make grt`, `make route` | placement, clock tree, global route, detailed route |
-| `make eco`, `make finish` | timing ECO on the routed database, fill and GDS |
+| `make eco`, `make finish` | timing ECO on the routed database (`ECO_SPEF_DIR` names sign-off's parasitics, `ECO_START` a later round's start), fill and GDS |
 | `make views` | GDS, LEF, Liberty of both corners, netlists, SPEF and SDC of both modes |
 | `make feeds` | the IR-drop feed points of sign-off, from the floorplan's straps |
 | `make scan-shift` | shift through every scan chain of the final database |
-| `make signoff` | the whole flow to GDS, the views, `signoff run` and the project's own checks |
+| `make signoff` | the whole flow to GDS, sign-off's parasitics of the route, the ECO, GDS again, the views, `signoff run` and the project's own checks |
 | `make flow-report STAGE=3_place` | slow-corner timing of a stage |
+| `make flow-image IMAGE_STAGE=6_final` | layout picture of a stage |
 | `make power`, `make gated` | power in the three workload windows, gated flip-flops |
 | `make ci-flow`, `make ci-floorplan`, `make ci-early` | the flow checks that CI runs |

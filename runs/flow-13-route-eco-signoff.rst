@@ -140,7 +140,7 @@ round on the first round's own sign-off parasitics was started.
      - pass, 45.1 mW, drop 1.05%
    * - DRC, LVS
      - pass, pass
-     - running apart
+     - LVS pass; DRC still running
 
 ``rtl`` fails on both. Synthesis recodes ``u_doppler.previous_shift``, which
 has no reset, as a one-hot state machine under the register's own name,
@@ -152,8 +152,8 @@ synthesis.
 What went unchecked
 -------------------
 
-The decks of the ECO'd layout were still running when this record was
-written. ``signoff-01`` passed DRC (1 h 51 min) and LVS on the unrepaired
+LVS of the ECO'd layout passes (12 minutes). Its DRC was still running
+when this record was written. ``signoff-01`` passed DRC (1 h 51 min) and LVS on the unrepaired
 route of the same placement. The project's power windows were measured on
 ``signoff-01``'s final netlist only (idle 15.21% of full load, a miss), not on
 flow-13's. The synthesis fix for ``rtl`` was tried on synthesis alone: it

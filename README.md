@@ -36,7 +36,7 @@ The design is **not signed off**. See Status for what is open.
 | Slew, capacitance, fanout | sign-off | 63 slew and 124 capacitance pins over at slow; fanout met | same |
 | Register equivalence with the RTL (`rtl`) | sign-off | 811 of 6,547 registers unproved | same |
 | Static IR drop | at most 3% per rail | 1.05% (12.6 mV) at 312 VDD and 290 VSS feed points | same |
-| DRC, LVS | no violation | pass on signoff-01 (route before the ECO); flow-13 running | signoff-01 |
+| DRC, LVS | no violation | LVS passes on flow-13; DRC passes on signoff-01 (route before the ECO) and was still running on flow-13 | flow-13, signoff-01 |
 | Outline | about 1.6:1, 52% starting utilization | die 2469.60 x 1546.02 um, core 2450.40 x 1530.90 um | RTL freeze |
 | Idle power | at most 15% of full load | 15.21%, 10.03 of 65.96 mW (missed) | `make power` on signoff-01's final netlist, extracted, typical corner |
 | One-branch 2K power | at most 60% of full load | 58.30%, 38.46 mW | same |
@@ -94,8 +94,8 @@ Open items, each also in `signoff/pending`:
   nanoseconds of false clock latency, so timing is repaired only after
   detailed routing.
 - `make signoff` has run once from a clean checkout (signoff-01), before the
-  ECO was part of it. The DRC and LVS of the ECO'd layout were still running
-  when this revision was written.
+  ECO was part of it. LVS of the ECO'd layout passes, and its DRC was still
+  running when this revision was written.
 - Five mutants survive: two inverted clocks that a zero-delay bench cannot
   see (15, 16), the missing reset of `u_tracker.pilot_stage` (20), and two
   enable conditions in `sce_interp` and `sce_bist_port` (97, 104). No better

@@ -164,7 +164,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - medium
      - None beyond the partial blockage. In the first column placement the capture registers sat a median of 175 um and at most 489 um from their pins, and repair buffers only the few over the limit.
      - sign-off slew and capacitance at A_DOUT, and timing of the read path
-     - open: sign-off of flow-13 finds A_DOUT pins up to 118 fF against 64 fF at typical, and a core read path ending at covariance_data misses setup
+     - open: sign-off of flow-13 after its second ECO round finds A_DOUT pins up to 134 fF against 64 fF at typical, and the tracker's gain path from the covariance read misses setup by 0.204 ns
    * - F6
      - A gap between pairs of 3.78 to 7.56 um can hold a row, whose cells reach a mouth only through a narrow passage.
      - low
@@ -176,7 +176,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - low
      - None in the floorplan. The macros' lead is set on the tree as a whole (``flow/post_cts.tcl``), and hold at the macro inputs is repaired at both corners.
      - sign-off setup and hold at the macro pins
-     - passes for hold at every corner on flow-13 (+0.016 ns); setup misses by 0.249 ns on a tracker path, not at the macro pins
+     - passes for hold at every corner on flow-13 (+0.042 ns); setup misses by 0.204 ns on a tracker path, not at the macro pins
    * - F8
      - A pair needs about 366 wires at its mouth against about 357 tracks at 70% of Metal3 and Metal5 in a 107 um channel.
      - low

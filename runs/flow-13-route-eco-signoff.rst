@@ -111,8 +111,23 @@ SIGNOFF FAIL with 24 checks passed and three failed::
 
 The ECO repaired against the unrepaired route's parasitics, and the nets
 that it made had none, so its hold buffers drive wires that it took as
-free, and the setup paths moved when the design was routed again. A second
-round on the first round's own sign-off parasitics was started.
+free, and the setup paths moved when the design was routed again.
+
+A second round (``ECO_START`` on the first round's database,
+``ECO_SPEF_DIR`` on its sign-off parasitics) split 6 more clock nets,
+buffered 186 nets, resized 23 cells, added 52 hold buffers and routed with 0
+violations and 0 antenna faults::
+
+   ECO before: setup -0.249 ns, hold -0.174 ns, setup TNS -2.613 ns
+   [INFO FLW-0770] Extracted 5_4_eco.odb: setup 0.008 ns, setup TNS 0.000 ns, hold 0.039 ns
+
+Sign-off (``build/signoff/flow13_eco2``, SIGNOFF PARTIAL with the decks
+left out and three checks open on the pending list) then read setup
+-0.204 ns at 20 endpoints, hold +0.042 ns, and 51 slew and
+123 capacitance pins over at slow. Design repair takes each net's parasitics
+from its own estimate and not from the routed ones that the ECO read, so the
+long routed nets that sign-off lists are never seen as over their limits.
+The next round should size or buffer the drivers that sign-off lists.
 
 .. list-table::
    :header-rows: 1
@@ -120,29 +135,37 @@ round on the first round's own sign-off parasitics was started.
    * - Item
      - signoff-01 (route, no ECO)
      - flow-13, first ECO round
+     - flow-13, second ECO round
    * - Setup, slow (ns)
      - -1.305, 130 endpoints
      - -0.249, 37 endpoints
+     - -0.204, 20 endpoints
    * - Hold, worst corner (ns)
      - -0.437 (fast)
      - +0.016
+     - +0.042
    * - Clock fanout over 8
      - 10 nets
+     - none
      - none
    * - Clock-pin slew at typical
      - 204 ps
      - 81 ps
+     - 82 ps
    * - Slew and capacitance at slow
      - 194 and 147 pins
      - 63 and 124 pins
+     - 51 and 123 pins
    * - Parasitics, power, IR drop
      - fail (scan buffer names)
      - pass, 45.1 mW, drop 1.05%
+     - pass, 45.2 mW, drop 1.05%
    * - DRC, LVS
      - pass, pass
      - LVS pass; DRC still running
+     - not run
 
-``rtl`` fails on both. Synthesis recodes ``u_doppler.previous_shift``, which
+``rtl`` fails on all three. Synthesis recodes ``u_doppler.previous_shift``, which
 has no reset, as a one-hot state machine under the register's own name,
 stores registers that reset to one inverted under numbered names, and
 merges equal bits, so 811 registers are unproved. The fix is in synthesis

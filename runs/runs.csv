@@ -41,3 +41,4 @@ flow-13,RTL frozen (as flow-12),5_1_grt,-3.096,-189.41,-2.778,8,n/a,n/a,global r
 flow-13,RTL frozen (as flow-12),5_route,-1.305,n/a,-0.437,n/a,0,1180000,sign-off of the unrepaired route (signoff-01); 130 setup endpoints; 0 router violations and 0 antennas
 flow-13,RTL frozen (as flow-12),6_final,-0.249,-2.76,0.016,n/a,0,1186000,after the first ECO round on sign-off parasitics; sign-off FAIL on rtl slack electrical; drc and lvs run apart
 signoff-01,RTL frozen (as flow-12),6_final,-1.305,n/a,-0.437,8,0,1180000,make signoff from a clean checkout without the ECO; SIGNOFF FAIL; drc and lvs pass; scan shift xcheck and gated pass; idle power 15.21% missed
+flow-13,RTL frozen (as flow-12),6_final,-0.204,-1.36,0.042,n/a,0,1187521,after the second ECO round on the first round's sign-off parasitics; rtl slack electrical open; decks not run on this round

@@ -29,14 +29,14 @@ The design is **not signed off**. See Status for what is open.
 | Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 18 of 20 | same |
 | Cells | about 31,000 planned, 62,000 ceiling | 61,349 without ABC buffers (845,961 um2) | flow-13 synthesis |
 | Core clock, setup, slow corner | 8.51 ns, placed WNS no worse than -0.43 ns | placed -0.07 ns, after the tree -0.05 ns | flow-13 |
-| Setup, signed off | met at slow in both modes | -0.249 ns, 37 endpoints (first ECO round) | flow-13, `signoff run` |
-| Hold, signed off | met at every corner | +0.016 ns | same |
+| Setup, signed off | met at slow in both modes | -0.204 ns, 20 endpoints (second ECO round) | flow-13, `signoff run` |
+| Hold, signed off | met at every corner | +0.042 ns | same |
 | Global route | no overflow | 8 tracks, at the channel mouths; detailed route 0 violations | flow-13 |
 | Routing, antennas, grid, clocks, parasitics | sign-off | pass | flow-13, `signoff run` |
-| Slew, capacitance, fanout | sign-off | 63 slew and 124 capacitance pins over at slow; fanout met | same |
+| Slew, capacitance, fanout | sign-off | 51 slew and 123 capacitance pins over at slow; fanout met | same |
 | Register equivalence with the RTL (`rtl`) | sign-off | 811 of 6,547 registers unproved | same |
 | Static IR drop | at most 3% per rail | 1.05% (12.6 mV) at 312 VDD and 290 VSS feed points | same |
-| DRC, LVS | no violation | LVS passes on flow-13; DRC passes on signoff-01 (route before the ECO) and was still running on flow-13 | flow-13, signoff-01 |
+| DRC, LVS | no violation | LVS passes on flow-13's first ECO round; DRC passes on signoff-01 (route before the ECO) and was still running on flow-13 | flow-13, signoff-01 |
 | Outline | about 1.6:1, 52% starting utilization | die 2469.60 x 1546.02 um, core 2450.40 x 1530.90 um | RTL freeze |
 | Idle power | at most 15% of full load | 15.21%, 10.03 of 65.96 mW (missed) | `make power` on signoff-01's final netlist, extracted, typical corner |
 | One-branch 2K power | at most 60% of full load | 58.30%, 38.46 mW | same |
@@ -45,12 +45,12 @@ The design is **not signed off**. See Status for what is open.
 Placement and clock-tree timing come from the flow's own reports (`make
 flow-report`) at the slow corner with scan flip-flops, clock gates, 5% derate
 and 0.26 ns uncertainty. The signed-off figures are from `signoff run` on
-flow-13's final database (`build/signoff/flow13`), with its own extraction
+flow-13's final database after the second ECO round (`build/signoff/flow13_eco2`), with its own extraction
 at three corners. The power windows come from the testbench's workload run
 on the final netlist of the clean `make signoff` run signoff-01, which has
 no ECO, with its extracted parasitics at the typical corner. The SRAMs' own
 power is left out, as the specification asks. Sign-off's own power figure
-of flow-13 is 45.1 mW over the whole workload.
+of flow-13 is 45.2 mW over the whole workload.
 
 ## RTL freeze
 
@@ -70,18 +70,20 @@ self-checking testbench, the unit benches, the constraints of both modes and
 the flow to GDS with a timing ECO on the routed database are in place. The
 bench passes bit-exactly in every run, on the RTL and on the final netlist.
 
-flow-13 was routed with 0 violations and no antenna fault, repaired by an
-ECO on sign-off's own parasitics, and finished to GDS. Its sign-off run in
-both modes at all three corners passes 24 checks and fails three (`rtl`,
-`slack`, `electrical`). The clean `make signoff` run signoff-01, before the
+flow-13 was routed with 0 violations and no antenna fault, repaired by two
+ECO rounds on sign-off's own parasitics, and finished to GDS. Its sign-off
+run in both modes at all three corners passes 24 checks and leaves three
+open (`rtl`, `slack`, `electrical`), with DRC and LVS run apart. The clean `make signoff` run signoff-01, before the
 ECO joined it, passed DRC and LVS. See `runs/flow-13-route-eco-signoff.rst`.
 
 Open items, each also in `signoff/pending`:
 
-- Setup misses by 0.249 ns at 37 endpoints after the first ECO round, and 63
-  pins miss their slew limit and 124 their capacitance limit at the slow
-  corner, mostly on wires of buffers that the ECO added without parasitics.
-  A second round on the first round's own parasitics is the next step.
+- Setup misses by 0.204 ns at 20 endpoints after the second ECO round, on
+  the tracker's gain path. 51 pins miss their slew limit and 123 their
+  capacitance limit at the slow corner. The ECO's design repair judges each
+  net by its own estimate, not by the routed parasitics that it read, so it
+  leaves these long routed nets alone. A repair of the drivers that sign-off
+  lists is the next step.
 - Sign-off's `rtl` check leaves 811 registers unproved, because synthesis
   recodes a state register without reset, renames registers that reset to
   one, and merges equal bits. The fix in `flow/synth.tcl` needs a rebuild

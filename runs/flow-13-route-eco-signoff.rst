@@ -177,8 +177,8 @@ What went unchecked
 
 LVS of the ECO'd layout passes (12 minutes). Its DRC was still running
 when this record was written. ``signoff-01`` passed DRC (1 h 51 min) and LVS on the unrepaired
-route of the same placement. The project's power windows were measured on
-``signoff-01``'s final netlist only (idle 15.21% of full load, a miss), not on
-flow-13's. The synthesis fix for ``rtl`` was tried on synthesis alone: it
+route of the same placement. The project's power windows on flow-13's final netlist give idle 15.71% of
+full load, a miss (15.21% on ``signoff-01``'s, before the ECO's clock
+buffers), and one-branch 58.54%; 95.48% of flip-flops are gated. The synthesis fix for ``rtl`` was tried on synthesis alone: it
 gave 6,465 of 6,467 flip-flops an RTL name against 6,445, and was not run
 through the flow.

@@ -38,8 +38,8 @@ The design is **not signed off**. See Status for what is open.
 | Static IR drop | at most 3% per rail | 1.05% (12.6 mV) at 312 VDD and 290 VSS feed points | same |
 | DRC, LVS | no violation | LVS passes on flow-13's first ECO round; DRC passes on signoff-01 (route before the ECO) and was still running on flow-13 | flow-13, signoff-01 |
 | Outline | about 1.6:1, 52% starting utilization | die 2469.60 x 1546.02 um, core 2450.40 x 1530.90 um | RTL freeze |
-| Idle power | at most 15% of full load | 15.21%, 10.03 of 65.96 mW (missed) | `make power` on signoff-01's final netlist, extracted, typical corner |
-| One-branch 2K power | at most 60% of full load | 58.30%, 38.46 mW | same |
+| Idle power | at most 15% of full load | 15.71%, 10.48 of 66.73 mW (missed) | `make power` on flow-13's final netlist after the second ECO round, extracted, typical corner |
+| One-branch 2K power | at most 60% of full load | 58.54%, 39.06 mW | same |
 | Flip-flops behind clock gates | at least 90% | 95.48% | `make gated`, same netlist |
 
 Placement and clock-tree timing come from the flow's own reports (`make
@@ -47,8 +47,9 @@ flow-report`) at the slow corner with scan flip-flops, clock gates, 5% derate
 and 0.26 ns uncertainty. The signed-off figures are from `signoff run` on
 flow-13's final database after the second ECO round (`build/signoff/flow13_eco2`), with its own extraction
 at three corners. The power windows come from the testbench's workload run
-on the final netlist of the clean `make signoff` run signoff-01, which has
-no ECO, with its extracted parasitics at the typical corner. The SRAMs' own
+on flow-13's final netlist (`make views`) with its extracted parasitics at
+the typical corner. On signoff-01's netlist, before the ECO added 62 clock
+buffers, idle was 15.21%. The SRAMs' own
 power is left out, as the specification asks. Sign-off's own power figure
 of flow-13 is 45.2 mW over the whole workload.
 
@@ -88,9 +89,9 @@ Open items, each also in `signoff/pending`:
   recodes a state register without reset, renames registers that reset to
   one, and merges equal bits. The fix in `flow/synth.tcl` needs a rebuild
   from synthesis and is not in this revision.
-- Idle power is 15.21% of full load on signoff-01's final netlist, over the
-  15% target. The clock tree above the gates, which runs in idle, draws most
-  of it.
+- Idle power is 15.71% of full load on flow-13's final netlist, over the
+  15% target (15.21% before the ECO split clock nets). The clock tree above
+  the gates, which runs in idle, draws most of it.
 - Global routing leaves 8 overflowing tracks at the channel mouths, which the
   detailed router clears. The global router's parasitics there read several
   nanoseconds of false clock latency, so timing is repaired only after

@@ -162,7 +162,7 @@ The next round should size or buffer the drivers that sign-off lists.
      - pass, 45.2 mW, drop 1.05%
    * - DRC, LVS
      - pass, pass
-     - LVS pass; DRC still running
+     - pass, pass
      - not run
 
 ``rtl`` fails on all three. Synthesis recodes ``u_doppler.previous_shift``, which
@@ -175,8 +175,8 @@ synthesis.
 What went unchecked
 -------------------
 
-LVS of the ECO'd layout passes (12 minutes). Its DRC was still running
-when this record was written. ``signoff-01`` passed DRC (1 h 51 min) and LVS on the unrepaired
+DRC (1 h 55 min) and LVS (12 minutes) pass on the first ECO round's layout
+(``build/signoff/flow13_decks``). They were not run on the second round's. ``signoff-01`` passed DRC (1 h 51 min) and LVS on the unrepaired
 route of the same placement. The project's power windows on flow-13's final netlist give idle 15.71% of
 full load, a miss (15.21% on ``signoff-01``'s, before the ECO's clock
 buffers), and one-branch 58.54%; 95.48% of flip-flops are gated. The synthesis fix for ``rtl`` was tried on synthesis alone: it

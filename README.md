@@ -36,7 +36,7 @@ The design is **not signed off**. See Status for what is open.
 | Slew, capacitance, fanout | sign-off | 51 slew and 123 capacitance pins over at slow; fanout met | same |
 | Register equivalence with the RTL (`rtl`) | sign-off | 811 of 6,547 registers unproved | same |
 | Static IR drop | at most 3% per rail | 1.05% (12.6 mV) at 312 VDD and 290 VSS feed points | same |
-| DRC, LVS | no violation | LVS passes on flow-13's first ECO round; DRC passes on signoff-01 (route before the ECO) and was still running on flow-13 | flow-13, signoff-01 |
+| DRC, LVS | no violation | pass on flow-13's first ECO round and on signoff-01; not run on the second round | flow-13, signoff-01 |
 | Outline | about 1.6:1, 52% starting utilization | die 2469.60 x 1546.02 um, core 2450.40 x 1530.90 um | RTL freeze |
 | Idle power | at most 15% of full load | 15.71%, 10.48 of 66.73 mW (missed) | `make power` on flow-13's final netlist after the second ECO round, extracted, typical corner |
 | One-branch 2K power | at most 60% of full load | 58.54%, 39.06 mW | same |
@@ -74,7 +74,8 @@ bench passes bit-exactly in every run, on the RTL and on the final netlist.
 flow-13 was routed with 0 violations and no antenna fault, repaired by two
 ECO rounds on sign-off's own parasitics, and finished to GDS. Its sign-off
 run in both modes at all three corners passes 24 checks and leaves three
-open (`rtl`, `slack`, `electrical`), with DRC and LVS run apart. The clean `make signoff` run signoff-01, before the
+open (`rtl`, `slack`, `electrical`). DRC and LVS, run apart, pass on the
+first ECO round's layout. The clean `make signoff` run signoff-01, before the
 ECO joined it, passed DRC and LVS. See `runs/flow-13-route-eco-signoff.rst`.
 
 Open items, each also in `signoff/pending`:
@@ -97,8 +98,8 @@ Open items, each also in `signoff/pending`:
   nanoseconds of false clock latency, so timing is repaired only after
   detailed routing.
 - `make signoff` has run once from a clean checkout (signoff-01), before the
-  ECO was part of it. LVS of the ECO'd layout passes, and its DRC was still
-  running when this revision was written.
+  ECO was part of it. DRC and LVS pass on the first ECO round's layout and
+  were not run on the second round's.
 - Five mutants survive: two inverted clocks that a zero-delay bench cannot
   see (15, 16), the missing reset of `u_tracker.pilot_stage` (20), and two
   enable conditions in `sce_interp` and `sce_bist_port` (97, 104). No better

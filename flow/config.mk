@@ -72,11 +72,21 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 # repair keeps the buffers at the channel mouths
 export SKIP_BUFFER_REMOVAL = 1
+# Routed nets came out longer than their placement estimate round the
+# channels, and flow-13's sign-off found 52 pins over their slew limit and
+# 124 over their capacitance limit (a buf_1 driving 780 um to A_DIN[1], for
+# one), so the design repairs keep a fifth in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree: IHP's fanout limit of 8 binds leaves and root
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200
+# Left to choose, the tree builder took sg13g2_buf_16 for every tree and
+# delay buffer, and the tree above the gates drew 8.4 of the 10.5 mW of idle
+# power on flow-13. With sg13g2_buf_8 its estimate fell from 22.6 to 14.0 mW.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export MACRO_CLOCK_LEAD = 1.0

@@ -42,7 +42,9 @@ slacks "before"
 remove_fillers
 global_route -start_incremental -congestion_iterations 3 -allow_congestion
 source $::env(FLOW_DIR)/clock_fanout.tcl
-split_clock_nets 8 500 sg13g2_buf_16
+split_clock_nets 8 500 sg13g2_buf_8
+source $::env(FLOW_DIR)/eco_limits.tcl
+repair_routed_limits sg13g2_buf_8
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0

@@ -78,7 +78,7 @@ if { [lindex $best 0] ne [$core_input getNet] } {
 }
 
 source $::env(FLOW_DIR)/clock_fanout.tcl
-split_clock_nets 8 500 sg13g2_buf_16
+split_clock_nets 8 500 [lindex $::env(CTS_BUF_LIST) end]
 estimate_parasitics -placement
 
 repair_timing_helper

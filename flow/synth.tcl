@@ -73,12 +73,18 @@ if { [info exists ::env(BOOTH_UNITS)] && $::env(BOOTH_UNITS) ne "" } {
 }
 
 set synth_args [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -top $top -run :fine {*}$synth_args
+# FSM recoding is off. It turned u_doppler.previous_shift, a table register
+# without reset, into a one-hot code under the register's own name.
+synth -flatten -nofsm -top $top -run :fine {*}$synth_args
 synth -top $top -run fine: {*}$synth_args
 
 chformal -remove
 delete t:\$print
 opt -purge
+
+# Flip-flops take their register's name before mapping, so that one that
+# resets to one keeps it although the kit stores it inverted.
+yosys rename -wire -suffix _reg t:\$_*DFF*
 
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args

@@ -433,6 +433,7 @@ module scorpius_ce_tb;
   typedef struct packed {
     longint cycle;
     int     burst;
+    int     index;
     logic   first;
     logic   branch;
     logic   pilot;
@@ -452,6 +453,7 @@ module scorpius_ce_tb;
   int burst_index = 0;
   int burst_carriers = 0;
   int burst_id = -1;
+  int burst_lengths [int];
   bit burst_branch = 1'b0;
   logic [1:0] burst_symbol = '0;
   int gap = MIN_GAP;
@@ -504,6 +506,7 @@ module scorpius_ce_tb;
     carrier_t carrier;
     carrier.cycle = cycle;
     carrier.burst = burst_id;
+    carrier.index = k;
     carrier.first = k == 0;
     carrier.branch = burst_branch;
     carrier.pilot = (k % 12) == 3 * int'(burst_symbol);
@@ -515,8 +518,91 @@ module scorpius_ce_tb;
   function automatic void end_burst();
     in_burst = 1'b0;
     gap = 0;
+    burst_lengths[burst_id] = burst_index;
     if (burst_index < burst_carriers) truncated_count = (truncated_count + 1) % 256;
     bursts_ended++;
+  endfunction
+
+  // channel estimates of the burst in progress at the output, by carrier
+  int chan_burst = -1;
+  int chan_count = 0;
+  logic signed [15:0] chan_i [CARRIERS_4K];
+  logic signed [15:0] chan_q [CARRIERS_4K];
+
+  // rsat(x, 14, 16) of the specification
+  function automatic logic signed [15:0] round_14(longint value);
+    longint rounded;
+    if (value >= 0) rounded = (value + 8192) / 16384;
+    else rounded = -((-value + 8192) / 16384);
+    if (rounded > 32767) rounded = 32767;
+    if (rounded < -32768) rounded = -32768;
+    return 16'(rounded);
+  endfunction
+
+  // Carriers of phi = 0 carry H of their own position unchanged, so every
+  // other carrier of the burst must equal the interpolation of those values,
+  // linear or multi-tap (TAPS = 3), clamped at p_last.
+  function automatic void check_interpolation(int burst, int count);
+    int p_last;
+    int linear_first;
+    int multi_first;
+    p_last = (count - 1) / 3;
+    linear_first = -1;
+    multi_first = -1;
+    for (int k = 0; k < count; k++) begin
+      int p;
+      int phi;
+      int linear_at [2];
+      int multi_at [3];
+      longint linear_weight [2];
+      longint multi_weight [3];
+      longint linear_i, linear_q, multi_i, multi_q;
+      p = k / 3;
+      phi = k % 3;
+      if (phi == 0) continue;
+      linear_at = '{p, p + 1 > p_last ? p_last : p + 1};
+      linear_weight = phi == 1 ? '{10923, 5461} : '{5461, 10923};
+      multi_weight = phi == 1 ? '{-1820, 14564, 3641} : '{-1820, 9102, 9102};
+      for (int t = 0; t < 3; t++) begin
+        multi_at[t] = p - 1 + t;
+        if (multi_at[t] < 0) multi_at[t] = 0;
+        if (multi_at[t] > p_last) multi_at[t] = p_last;
+      end
+      linear_i = 0;
+      linear_q = 0;
+      multi_i = 0;
+      multi_q = 0;
+      for (int t = 0; t < 2; t++) begin
+        linear_i += linear_weight[t] * longint'(chan_i[3 * linear_at[t]]);
+        linear_q += linear_weight[t] * longint'(chan_q[3 * linear_at[t]]);
+      end
+      for (int t = 0; t < 3; t++) begin
+        multi_i += multi_weight[t] * longint'(chan_i[3 * multi_at[t]]);
+        multi_q += multi_weight[t] * longint'(chan_q[3 * multi_at[t]]);
+      end
+      if (linear_first < 0 && (chan_i[k] != round_14(linear_i) || chan_q[k] != round_14(linear_q)))
+        linear_first = k;
+      if (multi_first < 0 && (chan_i[k] != round_14(multi_i) || chan_q[k] != round_14(multi_q)))
+        multi_first = k;
+    end
+    if (linear_first >= 0 && multi_first >= 0)
+      fail($sformatf("burst %0d of %0d: eq_chan off linear from carrier %0d, multi-tap from %0d",
+                     burst, count, linear_first, multi_first));
+  endfunction
+
+  function automatic void record_channel(carrier_t carrier);
+    if (carrier.burst != chan_burst) begin
+      chan_burst = carrier.burst;
+      chan_count = 0;
+    end
+    if (carrier.index != chan_count) return;
+    chan_i[chan_count] = eq_chan_i;
+    chan_q[chan_count] = eq_chan_q;
+    chan_count++;
+    if (burst_lengths.exists(chan_burst) && chan_count == burst_lengths[chan_burst]) begin
+      check_interpolation(chan_burst, chan_count);
+      burst_lengths.delete(chan_burst);
+    end
   endfunction
 
   function automatic void check_results(bit in_reset, bit first_reset_sample);
@@ -557,6 +643,7 @@ module scorpius_ce_tb;
     end
     output_last_cycle = cycle;
     output_count++;
+    record_channel(carrier);
     if (carrier.compare) begin
       if (expected_index >= expected_length) begin
         fail($sformatf("case %s: result %0d is beyond the %0d expected lines", case_name,
@@ -629,6 +716,7 @@ module scorpius_ce_tb;
       accepted_now = 1'b0;
       if (in_reset) begin
         pending.delete();
+        burst_lengths.delete();
         in_burst = 1'b0;
         gap = MIN_GAP;
         accepted_count = 0;
@@ -685,11 +773,13 @@ module scorpius_ce_tb;
   assert property (@(posedge hclk) !hresetn |-> !bist_ready)
     else fail("bist_ready high in fabric reset");
 
-  // bist_ready in core reset, once the reset has crossed to hclk
+  // bist_ready in core reset, once the reset has crossed to hclk; it falls
+  // at the third hclk edge, so it is read just after that edge
   int core_reset_hclk_edges = 0;
 
   always @(posedge hclk) begin
     core_reset_hclk_edges = rst_n ? 0 : core_reset_hclk_edges + 1;
+    #2;
     if (core_reset_hclk_edges >= 3 && bist_ready) fail("bist_ready high in core reset");
   end
 
@@ -1686,6 +1776,138 @@ module scorpius_ce_tb;
     check_counts();
   endtask
 
+  // Lowered 1 ns after an hclk edge, bist_en is seen low at the next edge
+  // (X0) and the request drops at the one after (X1). bist_select then falls
+  // at R5, bist_hold at R8 and fft_ready rises one edge later, where R1 is
+  // the first clk edge after X1.
+  task automatic check_bist_exit();
+    @(posedge hclk);
+    #2;
+    if (bist_ready) fail("bist_ready still high at the hclk edge after bist_en fell");
+    @(posedge hclk);
+    for (int edge_count = 1; edge_count <= 9; edge_count++) begin
+      @(posedge clk);
+      #2;
+      if (edge_count < 9 && fft_ready)
+        fail($sformatf("fft_ready high at clk edge R%0d of the BIST exit, before R9", edge_count));
+      if (edge_count == 9 && !fft_ready)
+        fail("fft_ready not high at clk edge R9 of the BIST exit");
+    end
+  endtask
+
+  task automatic wait_bist_ready(int limit);
+    int edge_count;
+    edge_count = 0;
+    while (!bist_ready) begin
+      next_hclk();
+      edge_count++;
+      if (edge_count > limit) begin
+        fail($sformatf("bist_ready not high within %0d hclk cycles of bist_en", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // entry arithmetic of the specification, for the memory words that the core writes
+  function automatic longint spec_rnd(longint value, int shift);
+    if (shift == 0) return value;
+    if (value >= 0) return (value + (64'sd1 << (shift - 1))) >>> shift;
+    return -((-value + (64'sd1 << (shift - 1))) >>> shift);
+  endfunction
+
+  function automatic longint spec_sat(longint value, int width);
+    longint high;
+    high = (64'sd1 << (width - 1)) - 1;
+    if (value > high) return high;
+    if (value < -high - 1) return -high - 1;
+    return value;
+  endfunction
+
+  function automatic longint spec_max(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic logic [63:0] covariance_word(bit updated, longint r, longint p11, longint p01,
+                                                  longint p00);
+    return {updated, 15'(r), 16'(p11), 16'(p01), 16'(p00)};
+  endfunction
+
+  // Covariance words of an entry predicted once from the initial state
+  // (P_INIT 1024, P_INIT_SLOPE 64, R_INIT 256) with the process noise of
+  // index 0, without a pilot and with a pilot whose z is zero, so that e = 0
+  // and the state word stays zero.
+  function automatic logic [63:0] initial_word(bit pilot);
+    longint p00, p01, p11, r, v, s_value, exponent, index, reciprocal, k0, k1, r_next;
+    p00 = spec_max(0, spec_sat(1024 + 2 * 0 + 64 + 0, 16));
+    p01 = spec_sat(0 + 64, 16);
+    p11 = spec_max(0, spec_sat(64 + 0, 16));
+    r = 256;
+    if (!pilot) return covariance_word(1'b0, r, p11, p01, p00);
+
+    // gain from S = max(1, P00p + R) and recip[idx(S)]
+    s_value = spec_max(1, p00 + r);
+    exponent = 0;
+    while ((64'sd1 << (exponent + 1)) <= s_value) exponent++;
+    index = ((s_value << 8) >>> exponent) - 256;
+    reciprocal = ((64'sd1 << 24) / (256 + index) + 1) >>> 1;
+    k0 = spec_sat(spec_rnd(p00 * reciprocal, int'(exponent) + 1), 16);
+    k1 = spec_sat(spec_rnd(p01 * reciprocal, int'(exponent) + 1), 16);
+
+    // update with e = 0, so v = 0
+    v = 0;
+    r_next = spec_max(r + spec_rnd(v - p00 - r, 4), 16);
+    if (r_next > 32767) r_next = 32767;
+    return covariance_word(1'b1, r_next,
+                           spec_max(0, spec_sat(p11 - spec_rnd(k1 * p01, 14), 16)),
+                           spec_sat(p01 - spec_rnd(k0 * p01, 14), 16),
+                           spec_max(0, spec_sat(p00 - spec_rnd(k0 * p00, 14), 16)));
+  endfunction
+
+  // A burst of ten carriers on branch 1, symbol 1, after a restart: entries 0
+  // to 3 are written at addresses 256 and 257 of their groups, entry 1 with
+  // its pilot, and the reads of entries 4 and 5 above p_last write nothing.
+  task automatic check_burst_memory();
+    int accepted_before;
+    write_config(ctrl_word(1'b0, 1'b1, 2'd0, 1'b0), 8'hE0, 1'b0);
+    while (cycle < uncertain_until) next_cycle();
+    wait_ready(MIN_GAP + 4, 2000);
+    accepted_before = accepted_total;
+    for (int k = 0; k < 10; k++) begin
+      next_cycle();
+      if (k == 3) drive_carrier(1'b0, 1'b0, 2'd0, 12'd0, 12'd0);
+      else drive_carrier(k == 0, 1'b1, 2'd1, random_sample(), random_sample());
+    end
+    next_cycle();
+    drive_idle();
+    if (accepted_total != accepted_before + 1)
+      fail("the burst ahead of the memory check was refused");
+    drain();
+
+    // macro 2g holds the state bank of group g, 2g + 1 its covariance bank
+    macro_shadow[0][256] = '0;
+    macro_shadow[0][257] = '0;
+    macro_shadow[2][256] = '0;
+    macro_shadow[4][256] = '0;
+    macro_shadow[1][256] = initial_word(1'b0);
+    macro_shadow[1][257] = initial_word(1'b0);
+    macro_shadow[3][256] = initial_word(1'b1);
+    macro_shadow[5][256] = initial_word(1'b0);
+
+    next_hclk();
+    bist_en = 1'b1;
+    wait_bist_ready(2000);
+    for (int m = 0; m < MACROS; m++) begin
+      bist_command(6'(1 << m), 1'b0, 9'd256, '0);
+      bist_command(6'(1 << m), 1'b0, 9'd257, '0);
+      bist_command(6'(1 << m), 1'b0, 9'd258, '0);
+      bist_command(6'(1 << m), 1'b0, 9'd0, '0);
+    end
+    bist_idle();
+    repeat (4) next_hclk();
+    bist_en = 1'b0;
+    check_bist_exit();
+  endtask
+
   task automatic test_bist();
     int entry_line;
     int last_line;
@@ -1769,11 +1991,25 @@ module scorpius_ce_tb;
     if (bist_reads_checked != 6 * MACRO_WORDS + 11)
       fail($sformatf("%0d BIST reads checked", bist_reads_checked));
 
-    // exit, then a case after the restart
+    // rst_n alone with bist_en held: the port closes, BIST is entered again
+    // and the macros keep what BIST wrote
+    #(random_phase());
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    next_hclk();
+    wait_bist_ready(200);
+    for (int m = 0; m < MACROS; m++) begin
+      bist_command(6'(1 << m), 1'b0, 9'd5, '0);
+      bist_command(6'(1 << m), 1'b0, 9'd300, '0);
+    end
+    bist_idle();
+    repeat (4) next_hclk();
+
+    // exit, a short burst whose memory words are read back, then a case after the restart
     bist_en = 1'b0;
-    next_hclk();
-    next_hclk();
-    if (bist_ready) fail("bist_ready still high one hclk edge after bist_en fell");
+    check_bist_exit();
+    check_burst_memory();
     wait_ready_rise(2000);
     repeat (40) next_hclk();
     read_expect(STATUS, 32'h20, 32'h60);

@@ -1236,7 +1236,15 @@ clk enters on the north edge beside the keep-out. The tree is built by the
 flow's tree builder with clusters of at most 8 sinks within 60 um and
 repeaters every 200 um, because IHP's fanout limit of 8 binds the tree too.
 The longer repeater distance takes levels out of the tree above the gates,
-which runs in idle, and cut the static idle estimate by 12%.
+which runs in idle, and cut the static idle estimate by 12%. The tree is
+built from sg13g2_buf_8. Left to choose, the tree builder takes sg13g2_buf_16
+for every tree and delay buffer, and on flow-13 the tree drew 8.4 of the
+10.5 mW of idle power. After the tree is built, a clock net of more than 8
+loads or 500 um of spread is split with one buffer per group of loads. A delay
+buffer that the tree builder put above a clock gate is removed where every
+register below it has more slack at its inputs than at its outputs by at
+least twice the buffer's delay, since such a branch only makes its own
+launches late.
 Every clock gate is the root of its own leaf tree, so a closed gate stops its
 leaves. The gates are placed with their registers, not at taps of one trunk as
 the plan first proposed, which leaves the tree above the gates running in

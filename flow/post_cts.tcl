@@ -81,6 +81,9 @@ source $::env(FLOW_DIR)/clock_fanout.tcl
 split_clock_nets 8 500 [lindex $::env(CTS_BUF_LIST) end]
 estimate_parasitics -placement
 
+source $::env(FLOW_DIR)/clock_skew.tcl
+trim_clock_delays 0.05 6
+
 repair_timing_helper
 
 # Setup repair can string dozens of rebuffer cells on one side path and then

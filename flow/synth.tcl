@@ -56,6 +56,13 @@ foreach module [tee -q -s result.string select -list-mod A:blackbox %n] {
   }
 }
 
+# Flip-flops are neither merged nor removed, so that every register of the
+# RTL keeps a flip-flop of its own name for sign-off's proof against the RTL.
+# Merged equal bits (u_tracker.m2_addend, the interpolator's duplicate
+# controls) and removed constant bits left 646 registers unproved otherwise.
+yosys proc
+setattr -set keep 1 t:\$dff t:\$adff t:\$aldff t:\$dffsr
+
 # Booth multipliers in the named units only. They cut the stream units'
 # cells by about a quarter, but slowed the tracker's product stages.
 if { [info exists ::env(BOOTH_UNITS)] && $::env(BOOTH_UNITS) ne "" } {
@@ -88,7 +95,7 @@ yosys rename -wire -suffix _reg t:\$_*DFF*
 
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
-opt
+opt -keepdc
 setundef -zero
 
 log_cmd abc {*}$abc_args

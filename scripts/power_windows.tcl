@@ -21,7 +21,14 @@ puts "POWER TABLE BEGIN"
 report_power -digits 6
 puts "POWER TABLE END"
 
-# the instances that draw most, on request
+# The instances that draw most, on request. This build of OpenROAD lacks the
+# command behind report_power -highest_power_instances, so they are ranked here.
 if { [info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) > 0 } {
-  report_power -highest_power_instances $::env(POWER_INSTANCES) -digits 6
+  set scene [sta::cmd_scene]
+  set ranked {}
+  foreach inst [get_cells *] {
+    lappend ranked [list [lindex [sta::instance_power $inst $scene] 3] $inst]
+  }
+  set highest [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr { $::env(POWER_INSTANCES) - 1 }]]
+  report_power -instances [lmap entry $highest { lindex $entry 1 }] -digits 6
 }

@@ -1,7 +1,3 @@
-# read data registers at the macro pins, ahead of the chains' order
-source $::env(FLOW_DIR)/capture_place.tcl
-place_at_macro_pins 6.0
-
 source $::env(FLOW_DIR)/scan.tcl
 scan_stitch
 

@@ -116,6 +116,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan ones after the floorplan and stitched by location after global placement; the RTL declares the scan ports with the outputs tied low"
 
+# The two low bits of the canceller's offset load the constant low bits of
+# 511 and have no reset, so synthesis ties them to that constant although
+# every other flip-flop is kept.
+[[retimed]]
+registers = ["u_ici.offset_q[0]", "u_ici.offset_q[1]"]
+reason = "u_ici.offset_q[1:0] load the constant 2'b11 every cycle and have no reset, so synthesis replaces them with the constant"
+
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"

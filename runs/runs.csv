@@ -42,3 +42,9 @@ flow-13,RTL frozen (as flow-12),5_route,-1.305,n/a,-0.437,n/a,0,1180000,sign-off
 flow-13,RTL frozen (as flow-12),6_final,-0.249,-2.76,0.016,n/a,0,1186000,after the first ECO round on sign-off parasitics; sign-off FAIL on rtl slack electrical; drc and lvs run apart
 signoff-01,RTL frozen (as flow-12),6_final,-1.305,n/a,-0.437,8,0,1180000,make signoff from a clean checkout without the ECO; SIGNOFF FAIL; drc and lvs pass; scan shift xcheck and gated pass; idle power 15.21% missed
 flow-13,RTL frozen (as flow-12),6_final,-0.204,-1.36,0.042,n/a,0,1187521,after the second ECO round on the first round's sign-off parasitics; rtl slack electrical open; decks not run on this round
+flow-14-s5,RTL frozen (as flow-12),4_cts,-0.22,-3.08,-0.09,n/a,n/a,n/a,trial: read-data loads moved beside their A_DOUT pins and buf_16 tree; global route stopped at 11199 congested gcells at iteration 20
+flow-14-s6,RTL frozen (as flow-12),4_cts,-0.39,-1.57,0.05,n/a,n/a,n/a,trial: as s5 with a buf_8 tree; global route stopped
+flow-14-s7,RTL frozen (as flow-12),5_1_grt,-0.45,-2.15,0.05,0,n/a,n/a,trial: placement as flow-13 with a buf_8 tree; WNS TNS and hold after the tree
+flow-14-s10,RTL frozen (as flow-12),4_cts,-0.28,-5.07,-0.08,n/a,n/a,n/a,trial: s7's placement with a buf_16 tree
+flow-14,RTL frozen (as flow-12),3_place,-0.03,-0.03,n/a,n/a,n/a,1053602,placed with scan flip-flops; standard-cell area (1954216 um2 with the macros)
+flow-14,RTL frozen (as flow-12),5_1_grt,-0.00,-0.00,-0.08,0,n/a,n/a,flip-flops kept in synthesis; buf_8 tree with 10 delay buffers removed; WNS TNS and hold after the tree; 60734 cells 843581 um2 synthesized

@@ -81,7 +81,7 @@ ECO_SPEF_FAST = $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/fast_1p32V_m40C.spef,$(FLOW
 ECO_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_4_eco.log
 # a second round starts from the first one's database (ECO_START)
 ECO_START ?= $(FLOW_RESULTS)/5_3_fillcell.odb
-$(FLOW_RESULTS)/5_4_eco.odb: $(ECO_START) flow/eco.tcl flow/eco_antennas.tcl flow/extract.tcl flow/clock_fanout.tcl flow/eco_limits.tcl
+$(FLOW_RESULTS)/5_4_eco.odb: $(ECO_START) flow/eco.tcl flow/eco_antennas.tcl flow/extract.tcl flow/clock_fanout.tcl flow/eco_limits.tcl flow/fastroute.tcl
 	$(if $(ECO_SPEF_DIR),,EXTRACT_ODB=$< EXTRACT_SPEF=$(ECO_SPEF_SLOW) \
 	  $(OPENROAD) flow/extract.tcl > $(FLOW_REPORTS)/timing_5_3_fillcell.txt)
 	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_REPORTS=$(FLOW_REPORTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \

@@ -26,7 +26,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - high
      - Channels sized from their wire count at 70% of the Metal3 and Metal5 tracks (about 105 um), and the FFT pins placed below the column so that no input wire uses a channel.
      - global route of the placed design with no overflow, congestion map in its run record
-     - open: the global route of flow-13 leaves 8 overflowing tracks, all at the three channel mouths and none inside a channel, and the detailed router ends with 0 violations (``runs/flow-13-route-eco-signoff.rst``)
+     - passes on flow-14: the global route ends with no overflow after 49 extra iterations, and the detailed router with 0 violations (``runs/flow-14-clock-tree-and-synthesis.rst``). flow-13 had left 8 tracks at the mouths with Metal3 derated by 0.20
    * - R2
      - Three pairs with 105 um channels make a column of about 1,500 um, taller than the 1,420 um core.
      - high
@@ -140,7 +140,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - high
      - Each pair's loads of such a net get their own buffer, fixed in the rows east of the pair's channel mouth before global placement (``flow/channel_feeds.tcl``). The floorplan check fails on any signal net with pins in two pairs.
      - ``scripts/check_floorplan.py`` in CI, and the global route of the placed design
-     - passes on flow-13, no signal net with pins in two pairs. The global route leaves 8 tracks at the mouths, which the detailed router clears
+     - passes on flow-13 and flow-14, no signal net with pins in two pairs. flow-14's global route has no overflow
    * - F2
      - The column fits only while the cell area keeps the core over about 1,520 um tall. Below about 731,000 um2 of cells it does not fit at all.
      - high
@@ -182,4 +182,4 @@ function in ``model/test_model.py``, and flow runs by their record in
      - low
      - Metal5 over the macros is free apart from the grid straps and adds to the channel's capacity. The global route judges it.
      - global route of the placed design with no overflow in the channels
-     - open: 8 overflowing tracks at the mouths in the global route of flow-13 (Metal2 1, Metal3 3, Metal5 4), cleared by the detailed router with 0 violations
+     - passes on flow-14, no overflow (flow-13 left 8 tracks at the mouths)

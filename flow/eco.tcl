@@ -39,6 +39,11 @@ proc slacks { label } {
 
 slacks "before"
 
+# The global router keeps no setting in the database, and without the
+# flow's layer adjustments it sent flow-14's ECO nets over the macros and
+# into the mouths' corners, where 95 shorts stayed through ten iterations.
+source $::env(FLOW_DIR)/fastroute.tcl
+
 remove_fillers
 global_route -start_incremental -congestion_iterations 3 -allow_congestion
 source $::env(FLOW_DIR)/clock_fanout.tcl

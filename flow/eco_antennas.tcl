@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/load_corners.tcl
 read_db $::env(ECO_OUTPUT)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(FLOW_DIR)/fastroute.tcl
 
 for { set round 1 } { $round <= 3 } { incr round } {
   set violations [check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas_$round.log]

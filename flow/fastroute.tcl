@@ -11,3 +11,16 @@ set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
+
+# The macros' Metal4 is mostly their own supply stripes, which the global
+# router takes as free tracks. A net between two channels was then guided
+# straight over a macro, and the detailed router left 34 shorts with the
+# stripes there in flow-14's ECO. No Metal4 route crosses a macro.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set_global_routing_region_adjustment [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
+      [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]] -layer Metal4 -adjustment 1.0
+  }
+}

@@ -75,7 +75,11 @@ foreach net [$block getNets] {
 utl::info FLW 762 "ECO: $rerouted nets routed again"
 global_route -end_incremental -congestion_iterations 30 -allow_congestion
 global_connect
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# flow-14's first ECO stayed at 95 violations from the eighth iteration on,
+# so the route stops at the twentieth and the nets that are left get new
+# guides in a session of their own (flow/eco_reroute.tcl).
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter 20
 
 # Antennas are repaired in a session of their own (flow/eco_antennas.tcl).
 # Here repair_antennas leaves the global router's guides marked congested

@@ -132,7 +132,7 @@ reason = "the fabric's BIST request, synchronous to hclk and synchronized on clk
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.request_reg", "u_regs.config_ack_reg", "u_regs.config_request_reg", "u_regs.receiver_state[*]_reg", "u_regs.sender_up_reg", "u_regs.status_ack_reg", "u_regs.status_request_reg"]
+from = ["u_bist.request_reg", "u_regs.config_ack_reg", "u_regs.config_request_reg", "u_regs.receiver_state[*]_reg", "u_regs.sender_down_reg", "u_regs.status_ack_reg", "u_regs.status_request_reg"]
 reason = "toggles and link states of the configuration, status and BIST handshakes, each into its own two-stage synchronizer"
 
 [[crossing]]

@@ -164,7 +164,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - medium
      - None beyond the partial blockage. In the first column placement the capture registers sat a median of 175 um and at most 489 um from their pins, and repair buffers only the few over the limit.
      - sign-off slew and capacitance at A_DOUT, and timing of the read path
-     - open: sign-off of flow-13 after its second ECO round finds A_DOUT pins up to 134 fF against 64 fF at typical, and the tracker's gain path from the covariance read misses setup by 0.204 ns
+     - open: sign-off of flow-14 after its ECO finds one A_DOUT pin at 74.5 fF against 64 fF at typical (flow-13: up to 134 fF), since the ECO buffers the pins over their limit. Moving the read-data registers and BIST gates beside their pins took two wires per read bit through each mouth and congested the global route (``runs/flow-14-clock-tree-and-synthesis.rst``)
    * - F6
      - A gap between pairs of 3.78 to 7.56 um can hold a row, whose cells reach a mouth only through a narrow passage.
      - low

@@ -129,3 +129,96 @@ flow-14, after 16 and 49 of its extra iterations::
 Its parasitic estimate read setup -1.077 ns and hold -0.713 ns, against
 -3.096 and -2.778 ns for flow-13, whose detours round the mouths had read as
 clock latency.
+
+Detailed route
+--------------
+
+The detailed router ended with 0 violations and, after two rounds of
+antenna repair (17 and 2 nets), 0 antenna faults, in 52 minutes on 12
+threads. Sign-off's parasitics of this route read setup -0.862 ns (TNS
+-39.4 ns) and hold -0.328 ns, against -1.249 and -0.437 ns for flow-13's
+route.
+
+ECO
+---
+
+``flow/eco.tcl`` read those parasitics, split 10 clock nets, mended 153
+nets that sign-off's parasitics put over a slew or capacitance limit (17
+drivers sized up, 136 buffered by ``flow/eco_limits.tcl``), resized 140
+cells for setup and added 375 hold buffers. Every signal net was then routed
+again on its guides. Three tries of that route are recorded:
+
+* With the global router's default adjustments the detailed router stayed
+  at 95 violations from its eighth iteration on, 83 of them Metal4 shorts,
+  half with the macros' supply stripes. ``clknet_4_5_0_clk_regs``, a leaf
+  driven from a buffer in pair 1's channel to registers in pair 0's, was
+  guided straight over two macros.
+* The ECO sessions now source ``flow/fastroute.tcl``, which also takes all
+  Metal4 over the macros away from the global router. The route was the same
+  to the violation, because the incremental global router keeps the old
+  guides of every net it is not told about. It went down to 68 and came
+  back to 77 at the twentieth iteration, where it now stops.
+* ``flow/eco_reroute.tcl`` reconnects the driver of each net that is left
+  with a violation, which gives those 8 nets new guides, and routed them to
+  44 violations in 30 iterations. A second pass with Metal5 also barred over
+  the macros gave the 4 nets still at fault new guides, and ended at 87. That
+  pass is not kept in the script.
+
+Time ran short, so the second pass's database was filled and finished
+without antenna repair (86 antenna nets). The interrupted ECO sessions lost
+the first pass's database, because make removes a target whose recipe is
+stopped.
+
+Sign-off
+--------
+
+``signoff run --only function,logic,timing,layout,project`` on flow-14's
+final database (``build/signoff/flow14``) gave SIGNOFF FAIL with 22 checks
+passed, among them ``rtl``, ``equiv``, ``gatesim``, ``parasitics``,
+``clocks``, ``power`` (37.3 mW) and ``ir`` (0.49%), with hold met at every corner (+0.028 ns at fast). ``crossings`` failed
+because ``u_regs.sender_down`` now keeps its own name where it was stored
+as ``sender_up``, and passes with the entry renamed
+(``build/signoff/flow14_crossings``). The rest::
+
+   FAIL  routing      rules/Short/Metal4: 50 ... VDD and clknet_4_5_0_clk_regs at 517.440 927.780 um
+   FAIL  antenna      86 nets break an antenna rule
+   OPEN  slack        setup -0.71862 ns, u_tracker.pilot_p00[1]_reg/Q to u_tracker.doppler_r[10]_reg/D; 36 of 14019 endpoints
+   OPEN  electrical   slew 19 pins over at slow, capacitance 30 pins over at slow
+   FAIL  record       the figures recorded from flow-13 differ
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - flow-13, second ECO round
+     - flow-14, ECO
+   * - Setup, slow (ns)
+     - -0.204, 20 endpoints
+     - -0.719, 36 endpoints
+   * - Slew and capacitance pins at slow
+     - 51 and 123
+     - 19 and 30
+   * - Router violations, antenna nets
+     - 0, 0
+     - 52, 86
+   * - rtl
+     - 811 registers unproved
+     - pass
+   * - Power over the workload, IR drop
+     - 45.2 mW, 1.05%
+     - 37.3 mW, 0.49%
+   * - Cell area (um2)
+     - 1,187,521
+     - 1,149,809
+
+What went unchecked
+-------------------
+
+DRC and LVS were not run on flow-14. Its routing shorts would fail DRC, so
+flow-13's second ECO round stays the last layout whose routing and antenna
+checks pass, and DRC and LVS last passed on flow-13's first round. The ECO
+setup margin (0.10 ns) did not hold through the reroute: the repair ended at
+-0.168 ns against the margin, and the extracted result is 0.72 ns short. The
+next step is to keep the clock nets that join two channels out of the
+reroute, or to place their drivers at a mouth, and to run the antenna repair
+and a second ECO round on sign-off's parasitics of the result.

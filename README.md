@@ -22,36 +22,37 @@ The design is **not signed off**. See Status for what is open.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass | `make function` |
+| Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass, also on the final netlist (gatesim) | `make function`, flow-14 `signoff run` |
 | Throughput | one result per cycle over a burst | output_rate_pct 100 | same |
 | Latency | at most 32 cycles, fixed | latency_cycles 32, every carrier | same |
-| Coverage | 90% of lines and branches | passes | same |
-| Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 18 of 20 | same |
-| Cells | about 31,000 planned, 62,000 ceiling | 61,349 without ABC buffers (845,961 um2) | flow-13 synthesis |
-| Core clock, setup, slow corner | 8.51 ns, placed WNS no worse than -0.43 ns | placed -0.07 ns, after the tree -0.05 ns | flow-13 |
-| Setup, signed off | met at slow in both modes | -0.204 ns, 20 endpoints (second ECO round) | flow-13, `signoff run` |
-| Hold, signed off | met at every corner | +0.042 ns | same |
-| Global route | no overflow | 8 tracks, at the channel mouths; detailed route 0 violations | flow-13 |
-| Routing, antennas, grid, clocks, parasitics | sign-off | pass | flow-13, `signoff run` |
-| Slew, capacitance, fanout | sign-off | 51 slew and 123 capacitance pins over at slow; fanout met | same |
-| Register equivalence with the RTL (`rtl`) | sign-off | 811 of 6,547 registers unproved | same |
-| Static IR drop | at most 3% per rail | 1.05% (12.6 mV) at 312 VDD and 290 VSS feed points | same |
-| DRC, LVS | no violation | pass on flow-13's first ECO round and on signoff-01; not run on the second round | flow-13, signoff-01 |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.6% of branches | same |
+| Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 19 of 20 | same |
+| Cells | about 31,000 planned, 62,000 ceiling | 60,734 without ABC buffers (843,581 um2) | flow-14 synthesis |
+| Core clock, setup, slow corner | 8.51 ns, placed WNS no worse than -0.43 ns | placed -0.03 ns, after the tree -0.00 ns | flow-14 |
+| Global route | no overflow | no overflow; detailed route 0 violations | flow-14 |
+| Setup, signed off | met at slow in both modes | -0.719 ns, 36 endpoints (flow-13: -0.204 ns, 20 endpoints) | flow-14 after its ECO, `signoff run` |
+| Hold, signed off | met at every corner | +0.028 ns | same |
+| Slew, capacitance, fanout | sign-off | 19 slew and 30 capacitance pins over at slow; fanout met | same |
+| Register equivalence with the RTL (`rtl`) | sign-off | pass (589 of 21,448 points rest on random cycles) | same |
+| Routing, antennas | sign-off | 52 shorts and 86 antenna nets after the ECO's reroute (flow-13: pass) | same |
+| Grid, clocks, parasitics, crossings | sign-off | pass | same |
+| Static IR drop | at most 3% per rail | 0.49% (5.9 mV) | same |
+| DRC, LVS | no violation | pass on flow-13's first ECO round and on signoff-01; not run on flow-14 | flow-13, signoff-01 |
 | Outline | about 1.6:1, 52% starting utilization | die 2469.60 x 1546.02 um, core 2450.40 x 1530.90 um | RTL freeze |
-| Idle power | at most 15% of full load | 15.71%, 10.48 of 66.73 mW (missed) | `make power` on flow-13's final netlist after the second ECO round, extracted, typical corner |
-| One-branch 2K power | at most 60% of full load | 58.54%, 39.06 mW | same |
-| Flip-flops behind clock gates | at least 90% | 95.48% | `make gated`, same netlist |
+| Idle power | at most 15% of full load | 12.95%, 7.20 of 55.61 mW | `make power` on flow-14's final netlist, extracted, typical corner |
+| One-branch 2K power | at most 60% of full load | 57.28%, 31.86 mW | same |
+| Flip-flops behind clock gates | at least 90% | 95.33% | `make gated`, same netlist |
 
 Placement and clock-tree timing come from the flow's own reports (`make
 flow-report`) at the slow corner with scan flip-flops, clock gates, 5% derate
 and 0.26 ns uncertainty. The signed-off figures are from `signoff run` on
-flow-13's final database after the second ECO round (`build/signoff/flow13_eco2`), with its own extraction
-at three corners. The power windows come from the testbench's workload run
-on flow-13's final netlist (`make views`) with its extracted parasitics at
-the typical corner. On signoff-01's netlist, before the ECO added 62 clock
-buffers, idle was 15.21%. The SRAMs' own
-power is left out, as the specification asks. Sign-off's own power figure
-of flow-13 is 45.2 mW over the whole workload.
+flow-14's final database after its ECO (`build/signoff/flow14`), with its own
+extraction at three corners. The power windows come from the testbench's
+workload run on flow-14's final netlist (`make views`) with its extracted
+parasitics at the typical corner. flow-13's netlist, with a clock tree of
+sg13g2_buf_16, gave 15.71%. The SRAMs' own power is left out, as the
+specification asks. Sign-off's own power figure of flow-14 is 37.3 mW over
+the whole workload.
 
 ## RTL freeze
 
@@ -71,43 +72,40 @@ self-checking testbench, the unit benches, the constraints of both modes and
 the flow to GDS with a timing ECO on the routed database are in place. The
 bench passes bit-exactly in every run, on the RTL and on the final netlist.
 
-flow-13 was routed with 0 violations and no antenna fault, repaired by two
-ECO rounds on sign-off's own parasitics, and finished to GDS. Its sign-off
-run in both modes at all three corners passes 24 checks and leaves three
-open (`rtl`, `slack`, `electrical`). DRC and LVS, run apart, pass on the
-first ECO round's layout. The clean `make signoff` run signoff-01, before the
-ECO joined it, passed DRC and LVS. See `runs/flow-13-route-eco-signoff.rst`.
+flow-14 rebuilt the frozen RTL from synthesis with every flip-flop kept
+under its register's name, a clock tree of sg13g2_buf_8 with the delay
+buffers above late-launching gates removed, and the resizer keeping a fifth
+of each slew and capacitance limit in hand. Its global route has no
+overflow and its detailed route ended with 0 violations. Its ECO on
+sign-off's parasitics left router shorts on two clock nets, and sign-off of
+the result passes 22 checks, `rtl`, `crossings` and `ir` among them. See
+`runs/flow-14-clock-tree-and-synthesis.rst`. flow-13's second ECO round
+remains the last layout whose routing and antenna checks pass, and DRC and
+LVS last passed on its first round (`runs/flow-13-route-eco-signoff.rst`).
 
 Open items, each also in `signoff/pending`:
 
-- Setup misses by 0.204 ns at 20 endpoints after the second ECO round, on
-  the tracker's gain path. 51 pins miss their slew limit and 123 their
-  capacitance limit at the slow corner. The ECO's design repair judges each
-  net by its own estimate, not by the routed parasitics that it read, so it
-  leaves these long routed nets alone. A repair of the drivers that sign-off
-  lists is the next step.
-- Sign-off's `rtl` check leaves 811 registers unproved, because synthesis
-  recodes a state register without reset, renames registers that reset to
-  one, and merges equal bits. The fix in `flow/synth.tcl` needs a rebuild
-  from synthesis and is not in this revision.
-- Idle power is 15.71% of full load on flow-13's final netlist, over the
-  15% target (15.21% before the ECO split clock nets). The clock tree above
-  the gates, which runs in idle, draws most of it.
-- Global routing leaves 8 overflowing tracks at the channel mouths, which the
-  detailed router clears. The global router's parasitics there read several
-  nanoseconds of false clock latency, so timing is repaired only after
-  detailed routing.
+- Setup misses by 0.719 ns at 36 endpoints on flow-14 after its ECO
+  (0.204 ns on flow-13), on tracker paths. 19 pins miss their slew limit and
+  30 their capacitance limit at the slow corner, down from 51 and 123.
+- flow-14's ECO reroute left 52 shorts with the macros' supply stripes, on
+  two clock nets that join registers in two channels across the macro
+  column, and its antenna repair was not run (86 nets). The next round keeps
+  such nets out of the reroute or drives them from a mouth.
+- Sign-off's `record` check fails on flow-14, because the figures recorded
+  in `runs/signoff.csv` are flow-13's and are kept there until a layout
+  passes its routing checks again.
 - `make signoff` has run once from a clean checkout (signoff-01), before the
-  ECO was part of it. DRC and LVS pass on the first ECO round's layout and
-  were not run on the second round's.
-- Five mutants survive: two inverted clocks that a zero-delay bench cannot
-  see (15, 16), the missing reset of `u_tracker.pilot_stage` (20), and two
-  enable conditions in `sce_interp` and `sce_bist_port` (97, 104). No better
-  test has been written for them yet.
+  ECO was part of it. DRC and LVS were not run on flow-14.
+- Four mutants survive with no effect at the ports in a zero-delay
+  simulation: two inverted clocks (15, 16), the missing reset of
+  `u_tracker.pilot_stage` (20) and an enable condition of the interpolator's
+  centre tap (97). The bench's README explains each and the closest checks
+  that were added.
 - The testbench cannot see a one-LSB error of the gain K1 on a negative
   predicted P01, which needs an exact rounding tie that no case reaches.
 - The SDC sets no slew limit on clock paths, so the project has no clock-slew
-  script of its own. Sign-off's clock-pin slew check passes (81 ps at most).
+  script of its own. Sign-off's clock-pin slew check passes (93 ps at most).
 
 ## Repository
 

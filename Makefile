@@ -81,7 +81,7 @@ ECO_SPEF_FAST = $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/fast_1p32V_m40C.spef,$(FLOW
 ECO_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_4_eco.log
 # a second round starts from the first one's database (ECO_START)
 ECO_START ?= $(FLOW_RESULTS)/5_3_fillcell.odb
-$(FLOW_RESULTS)/5_4_eco.odb: $(ECO_START) flow/eco.tcl flow/eco_antennas.tcl flow/extract.tcl flow/clock_fanout.tcl flow/eco_limits.tcl flow/fastroute.tcl flow/eco_reroute.tcl
+$(FLOW_RESULTS)/5_4_eco.odb: $(ECO_START) flow/eco.tcl flow/eco_antennas.tcl flow/extract.tcl flow/clock_fanout.tcl flow/eco_limits.tcl flow/fastroute.tcl flow/eco_reroute.tcl flow/eco_mouths.tcl
 	$(if $(ECO_SPEF_DIR),,EXTRACT_ODB=$< EXTRACT_SPEF=$(ECO_SPEF_SLOW) \
 	  $(OPENROAD) flow/extract.tcl > $(FLOW_REPORTS)/timing_5_3_fillcell.txt)
 	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_REPORTS=$(FLOW_REPORTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
@@ -92,6 +92,9 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(ECO_START) flow/eco.tcl flow/eco_antennas.tcl flo
 	if grep -q 'violation type' $(FLOW_REPORTS)/eco_route_drc.rpt; then \
 	  ECO_OUTPUT=$@ ECO_REPORTS=$(FLOW_REPORTS) ECO_DRC_REPORT=$(FLOW_REPORTS)/eco_route_drc.rpt \
 	  $(OPENROAD) flow/eco_reroute.tcl 2>&1 | tee $(ECO_LOG:.log=_reroute.log); fi
+	if grep -qs 'violation type' $(FLOW_REPORTS)/eco_reroute_drc.rpt; then \
+	  ECO_OUTPUT=$@ ECO_REPORTS=$(FLOW_REPORTS) ECO_DRC_REPORT=$(FLOW_REPORTS)/eco_reroute_drc.rpt \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" $(OPENROAD) flow/eco_mouths.tcl 2>&1 | tee $(ECO_LOG:.log=_mouths.log); fi
 	ECO_OUTPUT=$@ ECO_REPORTS=$(FLOW_REPORTS) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(ECO_LOG:.log=_antennas.log)
 	EXTRACT_ODB=$@ EXTRACT_SPEF=$(FLOW_REPORTS)/5_4_eco.spef \

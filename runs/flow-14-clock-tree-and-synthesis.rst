@@ -164,10 +164,20 @@ again on its guides. Three tries of that route are recorded:
   the macros gave the 4 nets still at fault new guides, and ended at 87. That
   pass is not kept in the script.
 
-Time ran short, so the second pass's database was filled and finished
-without antenna repair (86 antenna nets). The interrupted ECO sessions lost
-the first pass's database, because make removes a target whose recipe is
-stopped.
+The interrupted ECO sessions lost the first pass's database, because make
+removes a target whose recipe is stopped, so the second pass's database was
+taken on. Sign-off found 52 shorts there, 40 on ``clknet_4_5_0_clk_regs``,
+whose driver stood in pair 1's channel with loads in pair 0's.
+``flow/eco_mouths.tcl`` moves the driver of such a clock net to its
+channel's mouth, east of the column, and routes the nets with violations
+again. It cleared that net, and 14 Metal4 shorts remain, on
+``clknet_leaf_2_hclk`` and two buffer nets that cross a macro's pin-edge
+band, where VDD! stripes fill the Metal4. The antenna repair in the same
+session stopped with DRT-1231 (no access point at
+``u_group0.u_covariance.u_macro/A_BIST_DIN[62]``, beside a new diode), so
+the script leaves antennas to the separate session of
+``flow/eco_antennas.tcl``, which was not run on flow-14 for lack of time.
+The database before that repair was filled and finished (87 antenna nets).
 
 Sign-off
 --------
@@ -181,6 +191,8 @@ as ``sender_up``, and passes with the entry renamed
 (``build/signoff/flow14_crossings``). The rest::
 
    FAIL  routing      rules/Short/Metal4: 50 ... VDD and clknet_4_5_0_clk_regs at 517.440 927.780 um
+   (after flow/eco_mouths.tcl, build/signoff/flow14_mouths)
+   OPEN  routing      rules/Short/Metal4: 14 ... VDD and net29053 at 699.817 1219.680 um
    FAIL  antenna      86 nets break an antenna rule
    OPEN  slack        setup -0.71862 ns, u_tracker.pilot_p00[1]_reg/Q to u_tracker.doppler_r[10]_reg/D; 36 of 14019 endpoints
    OPEN  electrical   slew 19 pins over at slow, capacitance 30 pins over at slow
@@ -194,13 +206,13 @@ as ``sender_up``, and passes with the entry renamed
      - flow-14, ECO
    * - Setup, slow (ns)
      - -0.204, 20 endpoints
-     - -0.719, 36 endpoints
+     - -0.715, 36 endpoints
    * - Slew and capacitance pins at slow
      - 51 and 123
      - 19 and 30
    * - Router violations, antenna nets
      - 0, 0
-     - 52, 86
+     - 14 shorts, 87 (52 and 86 before the mouth move)
    * - rtl
      - 811 registers unproved
      - pass

@@ -49,4 +49,4 @@ flow-14-s10,RTL frozen (as flow-12),4_cts,-0.28,-5.07,-0.08,n/a,n/a,n/a,trial: s
 flow-14,RTL frozen (as flow-12),3_place,-0.03,-0.03,n/a,n/a,n/a,1053602,placed with scan flip-flops; standard-cell area (1954216 um2 with the macros)
 flow-14,RTL frozen (as flow-12),5_1_grt,-0.00,-0.00,-0.08,0,n/a,n/a,flip-flops kept in synthesis; buf_8 tree with 10 delay buffers removed; WNS TNS and hold after the tree; 60734 cells 843581 um2 synthesized
 flow-14,RTL frozen (as flow-12),5_route,-0.862,-39.42,-0.328,0,0,n/a,sign-off parasitics of the first route read in the ECO; 0 router violations and 0 antenna nets
-flow-14,RTL frozen (as flow-12),6_final,-0.719,-13.05,0.028,0,52,1149809,after the ECO; SIGNOFF FAIL; 52 router shorts and 86 antenna nets left; rtl crossings ir pass; 19 slew and 30 capacitance pins; drc and lvs not run
+flow-14,RTL frozen (as flow-12),6_final,-0.715,-13.02,0.028,0,14,1149809,after the ECO and the mouth move; SIGNOFF FAIL; 14 router shorts and 87 antenna nets left (52 and 86 before the move); rtl crossings ir pass; 19 slew and 30 capacitance pins; drc and lvs not run

@@ -30,24 +30,25 @@ The design is **not signed off**. See Status for what is open.
 | Cells | about 31,000 planned, 62,000 ceiling | 60,734 without ABC buffers (843,581 um2) | flow-14 synthesis |
 | Core clock, setup, slow corner | 8.51 ns, placed WNS no worse than -0.43 ns | placed -0.03 ns, after the tree -0.00 ns | flow-14 |
 | Global route | no overflow | no overflow; detailed route 0 violations | flow-14 |
-| Setup, signed off | met at slow in both modes | -0.719 ns, 36 endpoints (flow-13: -0.204 ns, 20 endpoints) | flow-14 after its ECO, `signoff run` |
+| Setup, signed off | met at slow in both modes | -0.715 ns, 36 endpoints (flow-13: -0.204 ns, 20 endpoints) | flow-14 after its ECO, `signoff run` |
 | Hold, signed off | met at every corner | +0.028 ns | same |
 | Slew, capacitance, fanout | sign-off | 19 slew and 30 capacitance pins over at slow; fanout met | same |
 | Register equivalence with the RTL (`rtl`) | sign-off | pass (589 of 21,448 points rest on random cycles) | same |
-| Routing, antennas | sign-off | 52 shorts and 86 antenna nets after the ECO's reroute (flow-13: pass) | same |
+| Routing, antennas | sign-off | 14 Metal4 shorts and 87 antenna nets after the ECO (flow-13: pass) | same |
 | Grid, clocks, parasitics, crossings | sign-off | pass | same |
 | Static IR drop | at most 3% per rail | 0.49% (5.9 mV) | same |
 | DRC, LVS | no violation | pass on flow-13's first ECO round and on signoff-01; not run on flow-14 | flow-13, signoff-01 |
 | Outline | about 1.6:1, 52% starting utilization | die 2469.60 x 1546.02 um, core 2450.40 x 1530.90 um | RTL freeze |
-| Idle power | at most 15% of full load | 12.95%, 7.20 of 55.61 mW | `make power` on flow-14's final netlist, extracted, typical corner |
+| Idle power | at most 15% of full load | 12.95%, 7.20 of 55.61 mW | `make power` on flow-14's netlist before its last ECO step, extracted, typical corner |
 | One-branch 2K power | at most 60% of full load | 57.28%, 31.86 mW | same |
 | Flip-flops behind clock gates | at least 90% | 95.33% | `make gated`, same netlist |
 
 Placement and clock-tree timing come from the flow's own reports (`make
 flow-report`) at the slow corner with scan flip-flops, clock gates, 5% derate
 and 0.26 ns uncertainty. The signed-off figures are from `signoff run` on
-flow-14's final database after its ECO (`build/signoff/flow14`), with its own
-extraction at three corners. The power windows come from the testbench's
+flow-14's final database after its ECO (`build/signoff/flow14`, and `build/signoff/flow14_mouths` for the layout and
+timing checks after the last ECO step), with its own extraction at three
+corners. The power windows come from the testbench's
 workload run on flow-14's final netlist (`make views`) with its extracted
 parasitics at the typical corner. flow-13's netlist, with a clock tree of
 sg13g2_buf_16, gave 15.71%. The SRAMs' own power is left out, as the
@@ -85,13 +86,13 @@ LVS last passed on its first round (`runs/flow-13-route-eco-signoff.rst`).
 
 Open items, each also in `signoff/pending`:
 
-- Setup misses by 0.719 ns at 36 endpoints on flow-14 after its ECO
+- Setup misses by 0.715 ns at 36 endpoints on flow-14 after its ECO
   (0.204 ns on flow-13), on tracker paths. 19 pins miss their slew limit and
   30 their capacitance limit at the slow corner, down from 51 and 123.
-- flow-14's ECO reroute left 52 shorts with the macros' supply stripes, on
-  two clock nets that join registers in two channels across the macro
-  column, and its antenna repair was not run (86 nets). The next round keeps
-  such nets out of the reroute or drives them from a mouth.
+- flow-14's ECO left 52 shorts with the macros' supply stripes. Moving a
+  clock driver from its channel to the mouth cleared 38 of them, and 14
+  remain on nets that cross a macro's pin-edge band. Its antenna repair was
+  not run (87 nets).
 - Sign-off's `record` check fails on flow-14, because the figures recorded
   in `runs/signoff.csv` are flow-13's and are kept there until a layout
   passes its routing checks again.

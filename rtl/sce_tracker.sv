@@ -83,11 +83,6 @@ module sce_tracker (
     return x[15] ? 16'sd0 : x;
   endfunction
 
-  // rnd(x, 14) of a product
-  function automatic logic signed [19:0] round14(input logic signed [33:0] x);
-    return 20'((x + (x[33] ? 34'sd8191 : 34'sd8192)) >>> 14);
-  endfunction
-
   // K = sat(y >>> (eS + 1), 16) of a product y that already holds its
   // rounding constant, with select one-hot at eS and mask set from bit eS up.
   // The saturation is read from the bits of y that the shift drops above the
@@ -424,40 +419,39 @@ module sce_tracker (
   // covariance halves have a copy each, which keep stops synthesis from
   // merging.
   logic [2:0] state_pick;
-  logic [3:0] covariance_pick;
+  logic [3:0] covariance_pick [4];
 
   (* keep *)
   always_ff @(posedge predict_token_clock) begin
     state_pick <= capture_initial ? 3'b000 : group_one_hot(token_capture.group);
   end
 
-  (* keep *)
-  always_ff @(posedge predict_token_clock) begin
-    covariance_pick <= capture_initial ? 4'b1000 : {1'b0, group_one_hot(token_capture.group)};
+  // Each 16-bit field of the covariance half has its own copy of the choice,
+  // so that no copy drives more than 16 bits of the sums behind it.
+  for (genvar f = 0; f < 4; f++) begin : g_covariance_pick
+    (* keep *)
+    always_ff @(posedge predict_token_clock) begin
+      covariance_pick[f] <= capture_initial ? 4'b1000 : {1'b0, group_one_hot(token_capture.group)};
+    end
+
+    assign stored[64 + 16 * f +: 16] = ({16{covariance_pick[f][0]}} & covariance_data_0[16 * f +: 16])
+                                     | ({16{covariance_pick[f][1]}} & covariance_data_1[16 * f +: 16])
+                                     | ({16{covariance_pick[f][2]}} & covariance_data_2[16 * f +: 16])
+                                     | ({16{covariance_pick[f][3]}} & INITIAL[64 + 16 * f +: 16]);
   end
 
-  assign stored = entry_t'({({64{covariance_pick[0]}} & covariance_data_0)
-                          | ({64{covariance_pick[1]}} & covariance_data_1)
-                          | ({64{covariance_pick[2]}} & covariance_data_2)
-                          | ({64{covariance_pick[3]}} & INITIAL[127:64]),
-                            ({64{state_pick[0]}} & state_data_0)
-                          | ({64{state_pick[1]}} & state_data_1)
-                          | ({64{state_pick[2]}} & state_data_2)});
+  assign stored[63:0] = ({64{state_pick[0]}} & state_data_0)
+                      | ({64{state_pick[1]}} & state_data_1)
+                      | ({64{state_pick[2]}} & state_data_2);
 
-  // Entries without a pilot leave with their prediction, formed again from
-  // the capture. Each group's sum is formed before the choice, so that the
-  // group select stays off the carry chain.
+  // Entries without a pilot leave with their prediction. Each group holds
+  // the predicted H of its last entry from the predict cycle until the
+  // group's next predict cycle, at least six cycles later, so the grid stream
+  // only chooses.
   logic [1:0]         late_group;
   logic               late_initial;
   logic signed [15:0] late_sum_h_i [3];
   logic signed [15:0] late_sum_h_q [3];
-
-  always_comb begin
-    for (int g = 0; g < 3; g++) begin
-      late_sum_h_i[g] = saturate(21'(captured[g].h_i) + 21'(captured[g].d_i));
-      late_sum_h_q[g] = saturate(21'(captured[g].h_q) + 21'(captured[g].d_q));
-    end
-  end
 
   always_comb begin
     case (token_stage5.group)
@@ -511,10 +505,20 @@ module sce_tracker (
     end
   end
 
-  assign gain_denominator = (gain_sum < 17'sd1) ? 16'd1 : gain_sum[15:0];
+  // P00p and R are never negative, so max(1, sum) only mends a zero sum
+  assign gain_denominator = {gain_sum[15:1], gain_sum[0] | ~|gain_sum[15:1]};
 
-  entry_t predict_entry;
-  logic   predict_clock;
+  entry_t     predict_entry;
+  logic       predict_clock;
+  logic [2:0] predict_group;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      predict_group <= 3'b000;
+    end else begin
+      predict_group <= capture_valid ? group_one_hot(token_capture.group) : 3'b000;
+    end
+  end
 
   sce_clock_gate u_predict_gate (
     .clock       (clock),
@@ -525,6 +529,23 @@ module sce_tracker (
 
   always_ff @(posedge predict_clock) begin
     predict_entry <= predicted;
+  end
+
+  // held prediction of each group
+  for (genvar g = 0; g < 3; g++) begin : g_held
+    logic held_clock;
+
+    sce_clock_gate u_held_gate (
+      .clock       (clock),
+      .enable      (predict_group[g]),
+      .test_enable (test_enable),
+      .gated_clock (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+      late_sum_h_i[g] <= predicted.h_i;
+      late_sum_h_q[g] <= predicted.h_q;
+    end
   end
 
   // pilot stage flags, one per cycle from the predict stage on
@@ -897,12 +918,21 @@ module sce_tracker (
     m1_product <= m1_a * m1_b + 34'(m1_addend);
   end
 
+  // The covariance products, K1 P01p at tP + 5 and K0 P00p and K0 P01p at
+  // tP + 5 and tP + 6, find an addend of zero and take rnd's constant in its
+  // low bits instead.
+  logic [29:0] m2_rounding;
+  logic [29:0] m3_rounding;
+
+  assign m2_rounding = pilot_stage[5] ? 30'({!(m2_a[15] ^ m2_b[16]), {13{m2_a[15] ^ m2_b[16]}}}) : 30'd0;
+  assign m3_rounding = (pilot_stage[5] || pilot_stage[6]) ? 30'({!(m3_a[15] ^ m3_b[16]), {13{m3_a[15] ^ m3_b[16]}}}) : 30'd0;
+
   always_ff @(posedge m2_product_clock) begin
-    m2_product <= m2_a * m2_b + 33'(m2_addend);
+    m2_product <= m2_a * m2_b + 33'(signed'(m2_addend | m2_rounding));
   end
 
   always_ff @(posedge m3_product_clock) begin
-    m3_product <= m3_a * m3_b + 33'(m3_addend);
+    m3_product <= m3_a * m3_b + 33'(signed'(m3_addend | m3_rounding));
   end
 
   // stage 5: H' and D', from products that hold Hp + rnd(K0 e, 14) and
@@ -918,8 +948,8 @@ module sce_tracker (
   logic [16:0]        innovation_power;
 
   assign power_next  = power_limit(23'((35'(m0_product) + 35'(m1_product)) >> 12));
-  assign updated_p11 = clamp_low(saturate(21'(pilot_p11) - 21'(round14(34'(m2_product)))));
-  assign updated_p00 = clamp_low(saturate(21'(pilot_p00) - 21'(round14(34'(m3_product)))));
+  assign updated_p11 = clamp_low(saturate(21'(pilot_p11) - 21'(signed'(m2_product[32:14]))));
+  assign updated_p00 = clamp_low(saturate(21'(pilot_p00) - 21'(signed'(m3_product[32:14]))));
 
   sce_clock_gate u_power_gate (
     .clock       (clock),
@@ -932,20 +962,42 @@ module sce_tracker (
     innovation_power <= power_next;
   end
 
-  // stage 7: P01', R' = min(max(R + rnd(v - P00p - R, 4), R_MIN), 32767) and U' = 1
-  logic signed [18:0] noise_error;
-  logic signed [18:0] noise_step;
-  logic signed [19:0] noise_sum;
-
+  // stage 7: P01', R' = min(max(R + rnd(v - P00p - R, 4), R_MIN), 32767) and U' = 1.
+  // R + rnd(v - P00p - R, 4) equals floor((v + 15 R - P00p + 8 - [v < P00p + R]) / 16),
+  // so P00p + R and 15 R - P00p with either constant are formed at stage 5
+  // from the predicted terms, and stage 7 adds v to both, limits both from
+  // their top bits and chooses by the compare beside them.
   logic signed [15:0] pilot_noise;
+  logic signed [18:0] noise_base;
+  logic signed [21:0] noise_offset_down;
+  logic signed [21:0] noise_offset_up;
+  logic               noise_below;
   logic [14:0]        noise_limited;
 
-  assign pilot_noise   = signed'({1'b0, pilot_r[14:0]});
-  assign updated_p01   = saturate(21'(pilot_p01) - 21'(round14(34'(m3_product))));
-  assign noise_error   = 19'(signed'({2'b00, innovation_power})) - 19'(pilot_p00) - 19'(pilot_noise);
-  assign noise_step    = (noise_error + (noise_error[18] ? 19'sd7 : 19'sd8)) >>> 4;
-  assign noise_sum     = 20'(pilot_noise) + 20'(noise_step);
-  assign noise_limited = (noise_sum < R_MIN) ? 15'(R_MIN) : (noise_sum > 20'sd32767) ? 15'h7fff : noise_sum[14:0];
+  assign pilot_noise = signed'({1'b0, pilot_r[14:0]});
+
+  always_ff @(posedge pilot_clock) begin
+    if (pilot_stage[5]) begin
+      noise_base        <= 19'(pilot_p00) + 19'(pilot_noise);
+      noise_offset_down <= 22'(signed'({1'b0, pilot_r[14:0], 4'd0})) - 22'(pilot_noise) - 22'(pilot_p00) + 22'sd7;
+      noise_offset_up   <= 22'(signed'({1'b0, pilot_r[14:0], 4'd0})) - 22'(pilot_noise) - 22'(pilot_p00) + 22'sd8;
+    end
+  end
+
+  // min(max(floor(total / 16), R_MIN), 32767) of a total under 2^21
+  function automatic logic [14:0] noise_limit(input logic signed [21:0] total);
+    if (total[21] || !(|total[20:8])) begin
+      return 15'(R_MIN);
+    end else if (|total[20:19]) begin
+      return 15'h7fff;
+    end
+    return total[18:4];
+  endfunction
+
+  assign updated_p01   = saturate(21'(pilot_p01) - 21'(signed'(m3_product[32:14])));
+  assign noise_below   = 19'(signed'({2'b00, innovation_power})) < noise_base;
+  assign noise_limited = noise_below ? noise_limit(22'(signed'({5'd0, innovation_power})) + noise_offset_down)
+                                     : noise_limit(22'(signed'({5'd0, innovation_power})) + noise_offset_up);
   assign updated_r     = signed'({1'b1, noise_limited});
 
   // grid stream
@@ -955,8 +1007,8 @@ module sce_tracker (
   logic signed [15:0] late_d_i;
   logic signed [15:0] late_d_q;
 
-  assign late_h_i = late_initial ? 16'sd0 : late_sum_h_i[late_group];
-  assign late_h_q = late_initial ? 16'sd0 : late_sum_h_q[late_group];
+  assign late_h_i = late_sum_h_i[late_group];
+  assign late_h_q = late_sum_h_q[late_group];
   assign late_d_i = late_initial ? 16'sd0 : captured[late_group].d_i;
   assign late_d_q = late_initial ? 16'sd0 : captured[late_group].d_q;
 

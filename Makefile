@@ -11,20 +11,13 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
 export FLOW_DIR = $(CURDIR)/flow
-export MACRO_VIEWS = $(FLOW_WORK)/macro_views
+export PDK_ROOT ?= /opt/pdk
+export MACRO_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
 MACRO_LIBS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(MACRO_VIEWS)/$(MACRO)_$(corner).lib)
 OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -exit -threads $(FLOW_CORES)
 
 .PHONY: synth floorplan place cts grt route eco finish feeds flow-report flow-image ci-flow ci-floorplan check-floorplan
-
-# The macro's Liberty gives A_DOUT's max_capacitance in farads (6.4e-14) where
-# the library's unit is the picofarad, which stops the resizer (RSZ-0169). The
-# flow reads copies with the intended 0.064 pF.
-$(MACRO_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
-	mkdir -p $(MACRO_VIEWS)
-	grep -q 'max_capacitance  : "6.4e-14"' $<
-	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 
 synth: $(MACRO_LIBS)
 	$(ORFS) synth

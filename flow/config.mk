@@ -5,10 +5,10 @@ export DESIGN_NAME = scorpius_ce
 export DESIGN_NICKNAME = scorpius_ce
 export PLATFORM = ihp-sg13g2
 
-# libraries, with the macro's views at every corner (the Makefile writes the
-# macro's Liberty copies with A_DOUT's capacitance limit in the library's unit)
+# libraries, with the macro's views at every corner from the kit, whose
+# Liberty states A_DOUT's capacitance limit in the library's unit
 export MACRO_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
-export MACRO_VIEWS ?= $(WORK_HOME)/macro_views
+export MACRO_VIEWS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(MACRO_NAME).gds
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

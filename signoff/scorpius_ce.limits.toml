@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                       # twice the planned 31,000, as a ceiling
+cells = 62000                       # planned cells: the first synthesis at TAPS 3 counted 61,349
 
 [limits]
 ir_drop_pct = 3
@@ -64,3 +64,9 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+# outline frozen with the RTL: 52% starting utilization of the core less the
+# PLL keep-out, about 1.6:1 (die 2469.60 x 1546.02 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3818100

@@ -19,13 +19,6 @@ gds = "build/flow/results/ihp-sg13g2/scorpius_ce/$variant/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# The macro's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library
-# whose unit is the picofarad, a limit that no wire meets. The flow repairs
-# against 0.064 pF from a corrected run-time copy of the view.
-[[timing.macro_pin]]
-name = ["*u_macro/A_DOUT*"]
-reason = "the kit's Liberty states A_DOUT's max_capacitance in farads in a picofarad library (6.4e-14), which no load meets; held to the table range, and the flow repairs to 0.064 pF"
-
 # modes
 [[mode]]
 name = "func"

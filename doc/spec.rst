@@ -459,10 +459,15 @@ x_t = t - floor((TAPS - 1) / 2) at x = phi / 3, rounded with rnd to 2^-14:
 
    c[phi][t] = round(16384 * prod over u != t of (phi/3 - x_u) / (x_t - x_u))
 
-TAPS is 3. The first synthesis gave about 56,000 cells at TAPS = 4, far above
-the planned 31,000, and TAPS = 3 is the value nearest the plan (see the runs
-record). Every value from 3 to 6 uses exactly TAPS positions and keeps the
-throughput and the latency. The tables are:
+TAPS is 3. The requirements estimate about 31,000 cells. The first synthesis
+counted 69,349 cells at TAPS = 4 and 61,349 at TAPS = 3 (845,961 um2, without
+the buffers that ABC inserts), and TAPS = 3 is the smallest accepted value and
+the nearest to the estimate. The planned size of the block is therefore
+corrected to about 61,000 cells, and the limits carry 62,000 as the planned
+figure. Most of the difference lies in the slope normalizer, whose eight
+multipliers are not shared in time, and in the interpolator. No function was
+added or left out to meet a size. Every value from 3 to 6 uses exactly TAPS
+positions and keeps the throughput and the latency. The tables are:
 
 .. list-table::
    :header-rows: 1
@@ -970,7 +975,7 @@ write and the grid stream.
    * - tP - 1
      - read data at the macro pins, captured at the end of the cycle; initial state decided by p > hw[b]
    * - tP
-     - group select, initial state, prediction, S = max(1, P00p + R)
+     - group select, initial state, prediction, S = max(1, P00p + R); the predicted H of an entry without a pilot held for its group
    * - tP + 1
      - floor(log2 S), idx(S) and recip; write data of an entry without a pilot loaded
    * - tP + 2
@@ -980,7 +985,7 @@ write and the grid stream.
    * - tP + 4
      - products K0 e and K1 e
    * - tP + 5
-     - H' and D'; products e_i^2, e_q^2, K1 P01p and K0 P00p; an entry without a pilot is predicted again from its captured word
+     - H' and D'; products e_i^2, e_q^2, K1 P01p and K0 P00p; P00p + R and 15 R - P00p for R'
    * - tP + 6
      - grid stream; v, P11' and P00'; product K0 P01p
    * - tP + 7
@@ -998,8 +1003,18 @@ register unchanged. Each product goes straight into a register. The rounding
 constant of rnd and the term that the product is added to enter the
 multiplier's own sum, using rnd(x, 14) = floor((x + 2^13 - [x < 0]) / 2^14)
 with the sign of x taken from the operands, so the next stage only saturates.
-The gain's products take 2^eS, or 2^eS - 1 for a negative P01p, the same way,
-and their variable shift is a one-hot selection decoded a stage earlier.
+The covariance products K1 P01p, K0 P00p and K0 P01p have no such term and
+take the constant alone. The gain's products take 2^eS, or 2^eS - 1 for a
+negative P01p, the same way, and their variable shift is a one-hot selection
+decoded a stage earlier.
+
+R' is formed as floor((v + 15 R - P00p + 8 - [v < P00p + R]) / 16), which
+equals R + rnd(v - P00p - R, 4). The terms P00p + R and 15 R - P00p + 7 or + 8
+are registered at tP + 5, so that tP + 7 adds v to both, limits each sum to
+R_MIN and 32767 from its top bits, and chooses one by the compare of v with
+P00p + R. An entry without a pilot takes its predicted H from a register of its
+group, loaded in its predict cycle and held until the group's next predict
+cycle at least six cycles later, so that the grid stream only chooses.
 
 The read command of entry 0 comes from the pins in c0, that of entry 1 from the
 input register holding carrier 0, and that of entry p >= 2 from the input

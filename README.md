@@ -27,7 +27,7 @@ The design is **not signed off**. See Status for what is open.
 | Latency | at most 32 cycles, fixed | latency_cycles 32, every carrier | same |
 | Coverage | 90% of lines and branches | 98.8% of lines, 96.6% of branches | same |
 | Mutants | 85% of 30, and 70% of 20 in control | 27 of 30, 19 of 20 | same |
-| Cells | about 31,000 planned, 62,000 ceiling | 60,734 without ABC buffers (843,581 um2) | flow-14 synthesis |
+| Cells | about 61,000 planned (the requirements' 31,000, corrected at the first synthesis), 62,000 in the limits | 60,734 without ABC buffers (843,581 um2) | flow-14 synthesis |
 | Core clock, setup, slow corner | 8.51 ns, placed WNS no worse than -0.43 ns | placed -0.03 ns, after the tree -0.00 ns | flow-14 |
 | Global route | no overflow | no overflow; detailed route 0 violations | flow-14 |
 | Setup, signed off | met at slow in both modes | -0.715 ns, 36 endpoints (flow-13: -0.204 ns, 20 endpoints) | flow-14 after its ECO, `signoff run` |

@@ -419,7 +419,7 @@ module sce_tracker (
   // covariance halves have a copy each, which keep stops synthesis from
   // merging.
   logic [2:0] state_pick;
-  logic [3:0] covariance_pick [4];
+  logic [3:0][3:0] covariance_pick;
 
   (* keep *)
   always_ff @(posedge predict_token_clock) begin
@@ -450,8 +450,8 @@ module sce_tracker (
   // only chooses.
   logic [1:0]         late_group;
   logic               late_initial;
-  logic signed [15:0] late_sum_h_i [3];
-  logic signed [15:0] late_sum_h_q [3];
+  logic [2:0][15:0]   held_h_i;
+  logic [2:0][15:0]   held_h_q;
 
   always_comb begin
     case (token_stage5.group)
@@ -543,8 +543,8 @@ module sce_tracker (
     );
 
     always_ff @(posedge held_clock) begin
-      late_sum_h_i[g] <= predicted.h_i;
-      late_sum_h_q[g] <= predicted.h_q;
+      held_h_i[g] <= predicted.h_i;
+      held_h_q[g] <= predicted.h_q;
     end
   end
 
@@ -1007,8 +1007,8 @@ module sce_tracker (
   logic signed [15:0] late_d_i;
   logic signed [15:0] late_d_q;
 
-  assign late_h_i = late_sum_h_i[late_group];
-  assign late_h_q = late_sum_h_q[late_group];
+  assign late_h_i = held_h_i[late_group];
+  assign late_h_q = held_h_q[late_group];
   assign late_d_i = late_initial ? 16'sd0 : captured[late_group].d_i;
   assign late_d_q = late_initial ? 16'sd0 : captured[late_group].d_q;
 

@@ -42,7 +42,7 @@ module sce_doppler (
   logic signed [11:0] held_z_q;
   logic signed [18:0] held_a_i;
   logic signed [18:0] held_a_q;
-  logic [14:0]        held_r;
+  logic signed [15:0] held_negative_r;
 
   sce_clock_gate u_held_gate (
     .clock       (clock),
@@ -56,7 +56,7 @@ module sce_doppler (
     held_z_q <= pilot_z_q;
     held_a_i <= 19'(signed'(doppler_h_i)) - (19'(signed'(doppler_d_i)) <<< 2);
     held_a_q <= 19'(signed'(doppler_h_q)) - (19'(signed'(doppler_d_q)) <<< 2);
-    held_r   <= doppler_r;
+    held_negative_r <= -16'(doppler_r);
   end
 
   // one multiplier for z_i z_i, z_q z_q, z_i a_i and z_q a_q
@@ -159,17 +159,18 @@ module sce_doppler (
   // pair sums, then E's term max(0, ((z16_i^2 + z16_q^2) >> 12) - R) and
   // C's term (z16_i a_i + z16_q a_q) >> 12, with z16 = 16 z folded into the shifts
   logic signed [31:0] pair_sum;
-  logic signed [28:0] excess_difference;
+  logic signed [31:0] noise_offset;
   logic [27:0]        power_term;
 
+  // R enters the power pair's sum as -16 R, so the next stage only clamps at zero
+  assign noise_offset = term_step[4] ? 32'(held_negative_r) <<< 4 : 32'sd0;
+
   always_ff @(posedge sum_clock) begin
-    pair_sum <= 32'(partial) + 32'(product);
+    pair_sum <= 32'(partial) + 32'(product) + noise_offset;
   end
 
-  assign excess_difference = 29'(pair_sum >>> 4) - 29'(signed'({1'b0, held_r}));
-
   always_ff @(posedge excess_clock) begin
-    power_term <= excess_difference[28] ? 28'd0 : excess_difference[27:0];
+    power_term <= pair_sum[31] ? 28'd0 : 28'(pair_sum >>> 4);
   end
 
   // accumulators, cleared at a restart and at a symbol start, which takes E into the comparison

@@ -76,18 +76,22 @@ module sce_pilot (
   logic        accept;
   logic        refuse;
   logic        at_last_index;
+  logic        start_ready;
+  logic        carrier_follows;
   logic        continues;
   logic        ends;
   logic        pin_branch;
   logic        config_changed;
 
-  assign first_arrives = fft_valid && fft_first;
-  assign accept        = first_arrives && fft_ready && gap_done;
-  assign refuse        = first_arrives && !accept;
-  assign at_last_index = in_index == (sampled_mode_4k ? LAST_INDEX_4K : LAST_INDEX_2K);
-  assign continues     = in_valid && fft_valid && !fft_first && !at_last_index;
-  assign ends          = in_valid && !continues;
-  assign pin_branch    = fft_branch && config_two_branch && !config_mode_4k;
+  assign first_arrives   = fft_valid && fft_first;
+  assign start_ready     = fft_ready && gap_done;
+  assign accept          = first_arrives && start_ready;
+  assign refuse          = first_arrives && !accept;
+  assign at_last_index   = in_index == (sampled_mode_4k ? LAST_INDEX_4K : LAST_INDEX_2K);
+  assign carrier_follows = in_valid && !at_last_index;
+  assign continues       = fft_valid && !fft_first && carrier_follows;
+  assign ends            = in_valid && !continues;
+  assign pin_branch      = fft_branch && config_two_branch && !config_mode_4k;
 
   assign config_changed = (config_mode_4k != sampled_mode_4k)
                        || (config_two_branch != sampled_two_branch)
@@ -141,9 +145,11 @@ module sce_pilot (
   logic [3:0] in_pilot_phase;
   logic [3:0] next_pilot_phase;
   logic [3:0] pilot_phase_target;
+  logic       pilot_follows;
 
   assign next_pilot_phase   = (in_pilot_phase == 4'd11) ? 4'd0 : in_pilot_phase + 4'd1;
   assign pilot_phase_target = {sampled_symbol, 2'b00} - {2'b00, sampled_symbol};
+  assign pilot_follows      = carrier_follows && next_pilot_phase == pilot_phase_target;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -155,13 +161,15 @@ module sce_pilot (
     end else begin
       in_valid        <= accept || continues;
       in_first        <= accept;
-      in_pilot        <= (accept && fft_symbol == 2'd0) || (continues && next_pilot_phase == pilot_phase_target);
+      in_pilot        <= fft_valid && (fft_first ? start_ready && fft_symbol == 2'd0 : pilot_follows);
       in_symbol_start <= accept && !pin_branch;
       in_restart      <= accept && (restart_pending || config_changed);
     end
   end
 
-  // input register, clocked by fft_valid straight from its port
+  // Input register, clocked by fft_valid straight from its port. The registers on
+  // this clock load only with fft_valid high, so their selects leave it out and
+  // take fft_first last, both pins arriving late in the cycle.
   logic        input_clock;
   logic [11:0] in_i;
   logic [11:0] in_q;
@@ -184,7 +192,7 @@ module sce_pilot (
 
   // burst configuration, sampled with the first carrier
   always_ff @(posedge input_clock) begin
-    if (accept) begin
+    if (fft_first && start_ready) begin
       sampled_mode_4k        <= config_mode_4k;
       sampled_two_branch     <= config_two_branch;
       sampled_interp_force   <= config_interp_force;
@@ -195,9 +203,55 @@ module sce_pilot (
     end
   end
 
+  // Counts of a carrier that follows in the burst, from registers alone. They
+  // are kept as nets so that mapping leaves fft_first out of their carry chains.
+  (* keep *) logic [11:0] follow_index;
+  (* keep *) logic [10:0] follow_position;
+  (* keep *) logic [8:0]  follow_row;
+  logic [3:0]             follow_pilot_phase;
+  logic [10:0]            follow_prbs;
+  logic [1:0]             follow_phase;
+  logic [1:0]             follow_group;
+  logic                   position_step;
+  logic                   row_step;
+
+  assign position_step = carrier_follows && in_phase == 2'd2;
+  assign row_step      = position_step && in_group == 2'd2;
+
+  always_comb begin
+    follow_index       = in_index;
+    follow_pilot_phase = in_pilot_phase;
+    follow_prbs        = in_prbs;
+    follow_phase       = in_phase;
+    follow_position    = in_position;
+    follow_group       = in_group;
+    follow_row         = in_row;
+    if (carrier_follows) begin
+      follow_index       = in_index + 12'd1;
+      follow_pilot_phase = next_pilot_phase;
+      follow_prbs        = {in_prbs[0] ^ in_prbs[2], in_prbs[10:1]};
+      follow_phase       = (in_phase == 2'd2) ? 2'd0 : in_phase + 2'd1;
+    end
+    if (position_step) begin
+      follow_position = in_position + 11'd1;
+      follow_group    = (in_group == 2'd2) ? 2'd0 : in_group + 2'd1;
+    end
+    if (row_step) begin
+      follow_row = in_row + 9'd1;
+    end
+  end
+
   // carrier and grid counters
   always_ff @(posedge input_clock) begin
-    if (accept) begin
+    if (!fft_first) begin
+      in_index       <= follow_index;
+      in_pilot_phase <= follow_pilot_phase;
+      in_prbs        <= follow_prbs;
+      in_phase       <= follow_phase;
+      in_position    <= follow_position;
+      in_group       <= follow_group;
+      in_row         <= follow_row;
+    end else if (start_ready) begin
       in_index       <= 12'd0;
       in_phase       <= 2'd0;
       in_pilot_phase <= 4'd0;
@@ -205,22 +259,6 @@ module sce_pilot (
       in_group       <= 2'd0;
       in_row         <= 9'd0;
       in_prbs        <= 11'h7ff;
-    end else if (continues) begin
-      in_index       <= in_index + 12'd1;
-      in_pilot_phase <= next_pilot_phase;
-      in_prbs        <= {in_prbs[0] ^ in_prbs[2], in_prbs[10:1]};
-      if (in_phase == 2'd2) begin
-        in_phase    <= 2'd0;
-        in_position <= in_position + 11'd1;
-        if (in_group == 2'd2) begin
-          in_group <= 2'd0;
-          in_row   <= in_row + 9'd1;
-        end else begin
-          in_group <= in_group + 2'd1;
-        end
-      end else begin
-        in_phase <= in_phase + 2'd1;
-      end
     end
   end
 

@@ -366,11 +366,12 @@ module sce_slope (
     pair_sum <= 33'(product_c) + 33'(product_d);
   end
 
-  // exponent e = floor(log2 n), table index and shift counts f = max(0, e - 15), k = e + 1 - f
+  // exponent e = floor(log2 n), table index and shift counts f = max(0, e - 15), k = e + 1 - f,
+  // with k kept as k - 1 = min(e, 15)
 
   logic [4:0]  exponent;
   logic [4:0]  stored_f;
-  logic [4:0]  stored_k;
+  logic [3:0]  stored_shift;
   logic [7:0]  stored_index;
   logic        norm_zero;
   logic        clock_exponent;
@@ -393,7 +394,7 @@ module sce_slope (
 
   always_ff @(posedge clock_exponent) begin
     stored_f <= (exponent > 5'd15) ? exponent - 5'd15 : 5'd0;
-    stored_k <= (exponent > 5'd15) ? 5'd16 : exponent + 5'd1;
+    stored_shift <= exponent[4] ? 4'd15 : exponent[3:0];
     stored_index <= 8'((norm << (5'd31 - exponent)) >> 23);
     norm_zero <= norm == 32'd0;
   end
@@ -456,16 +457,26 @@ module sce_slope (
   end
 
   // rounding by k, shared by s_i and s_q: floor shift, then one more when the dropped fraction
-  // is above one half, or exactly one half of a positive value
+  // is above one half, or exactly one half of a positive value. The range is read from the
+  // product's top bits against k, not from the shifted quotient.
 
-  logic [4:0]         round_k;
+  logic [3:0]         round_shift;
   logic               round_zero;
   logic               clock_round_shift;
-  logic signed [34:0] quotient;
-  logic [34:0]        fraction_mask;
-  logic [34:0]        half;
+  logic               product_negative;
+  logic [16:0]        window;
+  logic [15:0]        quotient;
+  logic               half_bit;
+  logic [14:0]        below_half;
+  logic [17:0]        above_range;
+  logic               sticky;
+  logic               out_of_range;
   logic               round_up;
-  logic signed [19:0] rounded;
+  (* keep *) logic [3:0]      group_ones;
+  (* keep *) logic [3:0][3:0] group_increment;
+  (* keep *) logic [3:0]      group_carry;
+  logic [15:0]        rounded;
+  logic               rounded_over;
   logic signed [15:0] s_value;
 
   sce_clock_gate u_gate_round_shift (
@@ -476,24 +487,52 @@ module sce_slope (
   );
 
   always_ff @(posedge clock_round_shift) begin
-    round_k <= stored_k;
+    round_shift <= stored_shift;
     round_zero <= norm_zero;
   end
 
-  assign quotient = product_s >>> round_k;
-  assign half = 35'd1 << (round_k - 5'd1);
-  assign fraction_mask = half - 35'd1;
-  assign round_up = (product_s & half) != 35'd0 &&
-                    ((product_s & fraction_mask) != 35'd0 || !product_s[34]);
-  assign rounded = quotient[19:0] + 20'(round_up);
+  // product bits k + 15 down to k - 1
+  assign product_negative = product_s[34];
+  assign window = 17'(product_s[31:0] >> round_shift);
+  assign quotient = window[16:1];
+  assign half_bit = window[0];
+
+  // bits under the half bit, and bits that must repeat the sign for q to fit 16 bits
+  always_comb begin
+    for (int i = 0; i < 15; i++) begin
+      below_half[i] = product_s[i] && 4'(i) < round_shift;
+    end
+    for (int i = 0; i < 18; i++) begin
+      above_range[i] = (product_s[i + 16] != product_negative) && (i > 14 || 4'(i) >= round_shift);
+    end
+  end
+
+  assign sticky = below_half != 15'd0;
+  assign out_of_range = above_range != 18'd0;
+  assign round_up = half_bit && (sticky || !product_negative);
+
+  // Increment by carry select over groups of four. The group terms are kept as
+  // nets, or area mapping folds them back into one 16-bit chain.
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    assign group_ones[g] = &quotient[4*g+3:4*g];
+    assign group_increment[g] = quotient[4*g+3:4*g] + 4'd1;
+    assign rounded[4*g+3:4*g] = group_carry[g] ? group_increment[g] : quotient[4*g+3:4*g];
+  end
+
+  assign group_carry[0] = round_up;
+  assign group_carry[1] = round_up && group_ones[0];
+  assign group_carry[2] = round_up && group_ones[0] && group_ones[1];
+  assign group_carry[3] = round_up && group_ones[0] && group_ones[1] && group_ones[2];
+
+  assign rounded_over = !product_negative && rounded[15];
 
   always_comb begin
     if (round_zero) begin
       s_value = 16'sd0;
-    end else if (quotient[34:19] != {16{quotient[34]}} || rounded[19:15] != {5{rounded[19]}}) begin
-      s_value = quotient[34] ? -16'sd32768 : 16'sd32767;
+    end else if (out_of_range || rounded_over) begin
+      s_value = product_negative ? -16'sd32768 : 16'sd32767;
     end else begin
-      s_value = rounded[15:0];
+      s_value = rounded;
     end
   end
 

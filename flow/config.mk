@@ -70,6 +70,13 @@ export PLACE_DENSITY ?= 0.55
 export SCAN_STRIP_HEIGHT = 60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+# With flow/layer_rc.tcl's wire models, the placement estimate of flow-14's
+# worst 200 setup paths read 0.028 ns optimistic on average against
+# sign-off's extraction, with a spread of 0.164 ns, on paths without a
+# detour. The margin covers 95% of them (0.028 + 1.65 x 0.164). Paths that
+# detour round the channel mouths read about 1.1 ns optimistic and are left
+# to the repair at global route, which sees the detours.
+export SETUP_SLACK_MARGIN = 0.3
 # repair keeps the buffers at the channel mouths
 export SKIP_BUFFER_REMOVAL = 1
 # Routed nets came out longer than their placement estimate round the
@@ -94,11 +101,10 @@ export MACRO_CLOCK_LEAD = 1.0
 export CHAIN_REPAIR_SEQUENCE = sizeup,swap,clone,split
 export HOLD_SLACK_MARGIN = 0.05
 
-# Global route is the project's own step (flow/global_route.tcl, run by make
-# grt), which ends with its overflow reported, since a few tracks at the
-# channel mouths are left to the detailed router. Timing is not repaired on
-# its estimates, whose detours round the mouths read several nanoseconds of
-# false clock latency, but on the extracted routed design (make eco).
+# Global route is the project's own step (flow/global_route.tcl and
+# flow/grt_hold.tcl, run by make grt), with setup repaired on its estimate
+# and hold one corner at a time, so the stock step's repair is skipped.
+# Timing is repaired again on the extracted routed design (make eco).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # detailed route and fill; decap cells break Metal1 spacing next to fill

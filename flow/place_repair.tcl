@@ -1,4 +1,5 @@
 # setup repair ahead of legalization; the stock flow leaves it to the tree step
+source $::env(FLOW_DIR)/layer_rc.tcl
 estimate_parasitics -placement
 repair_timing_helper -setup
 

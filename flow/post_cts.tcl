@@ -1,4 +1,5 @@
 # port budgets follow the tree: read the constraints again with it built
+source $::env(FLOW_DIR)/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -84,7 +85,11 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_skew.tcl
 trim_clock_delays 0.05 6
 
-repair_timing_helper
+# Hold is left to the global-route step, which repairs it one corner at a
+# time. With both corners loaded here, the macros' generated clocks take the
+# slow corner's latency at the fast corner too, and hold repair buffers
+# macro pins that meet hold at each corner alone.
+repair_timing_helper -setup
 
 # Setup repair can string dozens of rebuffer cells on one side path and then
 # fail on it. Chains of three or more are removed, and setup is repaired

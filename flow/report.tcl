@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/load_corners.tcl
 set stage $::env(STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(FLOW_DIR)/layer_rc.tcl
 
 set tree_built [expr { [string index $stage 0] >= 4 }]
 set ::clock_tree_built $tree_built

@@ -4,7 +4,7 @@ SIGNOFF_CORES ?= 4
 MODEL_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: model cases function ci-function ci-early
+.PHONY: model cases function ci-function ci-early tie-check
 
 model:
 	$(MODEL_PYTHON) -m pytest -q model
@@ -18,6 +18,11 @@ function:
 	  --out build/signoff/function
 
 ci-function: function
+
+# the numeric_edges run fails on copies of the RTL that round a negative
+# tie of K1 or of K0 P01p toward zero
+tie-check:
+	$(MODEL_PYTHON) tb/negative_tie_check.py --jobs 4
 
 # constraints and taps of the placed design, in every mode and corner
 ci-early:

@@ -52,7 +52,7 @@ $(addprefix views-,$(VIEWS_SESSIONS)): views-%: $(VIEWS_MACRO_LIBS)
 SIGNOFF_OUT ?= build/signoff/scorpius_ce
 SIGNOFF_SUMMARY ?= build/signoff/summary.txt
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS = signoff scan-shift xcheck power gated
+SIGNOFF_CHECKS = signoff scan-shift xcheck power gated tie-check
 SIGNOFF_STEP = flow/signoff_step.sh $(SIGNOFF_SUMMARY)
 SIGNOFF_NETLIST = $(VIEWS_DIR)/scorpius_ce.v
 SIGNOFF_SPEF = $(VIEWS_DIR)/scorpius_ce.spef
@@ -89,4 +89,5 @@ signoff-checks:
 	-$(SIGNOFF_STEP) --figure '/full_load ' power -- $(MAKE) --no-print-directory power $(SIGNOFF_PINNING) \
 	  CHECKS_NETLIST=$(SIGNOFF_NETLIST) CHECKS_SPEF=$(SIGNOFF_SPEF)
 	-$(SIGNOFF_STEP) gated -- $(MAKE) --no-print-directory gated $(SIGNOFF_PINNING) CHECKS_NETLIST=$(SIGNOFF_NETLIST)
+	-$(SIGNOFF_STEP) tie-check -- $(MAKE) --no-print-directory tie-check
 	@flow/signoff_step.sh --verdict $(SIGNOFF_SUMMARY) $(SIGNOFF_CHECKS)

@@ -355,6 +355,7 @@ def static_noise(rng: random.Random) -> Stimulus:
 # -2 clamps P00p to zero, so the pilot after it has S = R.
 CLAMP_SYMBOLS = [1] * 5 + [0] * 2 + [1] * 23 + [0]
 CLAMP_PILOT = (2047, -2047)
+SLOPE_CARRIER = (1024, 1024)
 EDGE_MARGIN = 0.001
 EDGE_SYMBOLS = 12
 
@@ -491,6 +492,190 @@ def place_slope_ties(stimulus: Stimulus, start: int, number: int,
     return carriers
 
 
+# After a restart the clamp bursts leave position 0 at P00 = 0, P01 = -1 and
+# P11 = 0, which predictions without process noise and updates at P00p = 0
+# keep. The sections below start from that state and find their pilots by a
+# search in the model.
+def clamp_restart(stimulus: Stimulus) -> int:
+    """Appends a restart and the clamp bursts, and returns the number of the burst after them."""
+    first = len(model.run_stimulus(stimulus.words()).bursts)
+    write_line = len(stimulus.lines)
+    stimulus.idle(CONFIG_GAP)
+    stimulus.write(write_line, two_branch=False, restart=True)
+    for symbol in CLAMP_SYMBOLS:
+        stimulus.carriers([(0, 0)], 0, symbol)
+        stimulus.idle(model.MIN_GAP)
+    return first + len(CLAMP_SYMBOLS)
+
+
+def one_carrier(stimulus: Stimulus, sample: tuple[int, int] = (0, 0), pilot: bool = True) -> int:
+    """Appends a burst of carrier 0 alone, a pilot in symbol 0, and returns its line."""
+    line = stimulus.carriers([sample], 0, 0 if pilot else 1)
+    stimulus.idle(model.MIN_GAP)
+    return line
+
+
+def set_sample(stimulus: Stimulus, line: int, sample: tuple[int, int]) -> None:
+    stimulus.lines[line] = stimulus.lines[line]._replace(i=sample[0], q=sample[1])
+
+
+def pilot_update(record: model.EntryTrace, sample: tuple[int, int],
+                 predicted: model.Entry | None = None) -> model.Update:
+    """The update of a traced pilot entry with another input sample (and predicted entry)."""
+    z_i, z_q = model.remove_boost(*sample, record.w)
+    return model.update(predicted or record.predicted, 16 * z_i, 16 * z_q)
+
+
+CORNERS = [(y_i, y_q) for y_i in (-2047, 2047) for y_q in (-2047, 2047)]
+
+
+# K1 at a negative tie. A pilot of z = 16 starts a slope without a Doppler term
+# (E = 0), and pilots of zero input then grow the channel, whose innovation
+# takes R to its ceiling. One pilot selects a process-noise index j of 1 to 4
+# (R stays at 32,767), so that two bursts later S = R + q_h - 2 lies in 32,769
+# to 32,893, where T = 32,768 and eS = 15. P01p T = -32,768 is then an exact
+# tie at the shift of 16, and K1 = -1 where a tie rounded toward zero would
+# give 0.
+K1_SLOPE_START = (-21, 0)
+K1_GROWTH_LIMIT = 120
+K1_TIE_R = 32767
+K1_PROCESS_NOISE = range(1, 5)
+K1_SHOWN = 2
+
+
+def p01_tie(predicted: model.Entry) -> bool:
+    """Whether P01p T of a negative P01p lies exactly halfway between two steps of K1."""
+    S = max(1, predicted.p00 + predicted.r)
+    product = predicted.p01 * model.RECIP[model.idx(S)]
+    shift = model.log2floor(S) + 1
+    return predicted.p01 < 0 and product % (1 << shift) == 1 << (shift - 1)
+
+
+def gain_steps(update: model.Update) -> tuple[int, int]:
+    """Change of D' (I, Q) when K1 is one LSB toward zero."""
+    toward_zero = update.K1 + 1
+    return tuple(model.rnd(update.K1 * e, 14) - model.rnd(toward_zero * e, 14)
+                 for e in (update.e_i, update.e_q))
+
+
+def k1_tie(stimulus: Stimulus) -> None:
+    """Appends a restart and one-carrier bursts that reach a negative tie of P01p T."""
+    growth = clamp_restart(stimulus) + 1
+    one_carrier(stimulus, K1_SLOPE_START)
+
+    # zero input until the innovation has taken R to its ceiling
+    growth_start = len(stimulus.lines)
+    for _ in range(K1_GROWTH_LIMIT):
+        one_carrier(stimulus)
+    bursts = model.run_stimulus(stimulus.words(), trace=True).bursts
+    for count, burst in enumerate(bursts[growth:], 1):
+        if burst.entries[0].updated.r == K1_TIE_R:
+            break
+    else:
+        raise SystemExit("numeric_edges: R does not reach its ceiling")
+    del stimulus.lines[growth_start + count * (1 + model.MIN_GAP):]
+
+    # the pilot that selects the index, a burst without a pilot, the tie, and bursts that show D'
+    select_line = one_carrier(stimulus)
+    one_carrier(stimulus, pilot=False)
+    tie_line = one_carrier(stimulus)
+    for _ in range(K1_SHOWN):
+        one_carrier(stimulus, pilot=False)
+    select = growth + count
+    tie = select + 2
+
+    record = traced_burst(stimulus, select).entries[0]
+    candidates = []
+    for y_i in range(-64, 65):
+        for y_q in range(-2047, 2048):
+            z_i, z_q = model.remove_boost(y_i, y_q, record.w)
+            _, _, c_term, e_term = model.doppler_terms(record.predicted, 16 * z_i, 16 * z_q)
+            if e_term == 0:
+                continue
+            index = model.doppler_result(c_term, e_term)
+            if index in K1_PROCESS_NOISE and pilot_update(record, (y_i, y_q)).updated.r == K1_TIE_R:
+                # distance of 256 C / E from the middle of its index's interval
+                low, high = model.THRESHOLD[index], model.THRESHOLD[index - 1]
+                offset = abs(256 * c_term / e_term - (low + high) / 2) / (high - low)
+                candidates.append((offset, abs(y_i) + abs(y_q), y_i, y_q))
+    if not candidates:
+        raise SystemExit("numeric_edges: no pilot selects a process-noise index for the tie")
+    _, _, y_i, y_q = min(candidates)
+    set_sample(stimulus, select_line, (y_i, y_q))
+
+    # the largest innovation at the tie, so that one LSB of K1 moves D'
+    record = traced_burst(stimulus, tie).entries[0]
+    if not p01_tie(record.predicted):
+        raise SystemExit("numeric_edges: no tie of P01p T at "
+                         + model.format_entry(record.predicted))
+
+    def shown(sample: tuple[int, int]) -> int:
+        return sum(map(abs, gain_steps(pilot_update(record, sample))))
+
+    sample = max(CORNERS, key=shown)
+    if shown(sample) == 0:
+        raise SystemExit("numeric_edges: one LSB of K1 at the tie does not move D'")
+    set_sample(stimulus, tie_line, sample)
+
+
+# K0 P01p at a negative tie. With H = D = 0 after the clamp bursts, a pilot has
+# a Doppler term C of zero, so an input with E > 0 selects index 7 two bursts
+# later, and its innovation sets R. At index 7 the predicted P00p is 1,022 and
+# P01p is still -1, and R of 1,022 to 1,025 gives K0 = 8,192. K0 P01p = -8,192
+# is then an exact tie at the shift of 14, and P01' = 0 where a tie rounded
+# toward zero would leave -1. The next pilot's gain shows the difference.
+def p01_update_tie(update: model.Update, predicted: model.Entry) -> bool:
+    product = update.K0 * predicted.p01
+    return product < 0 and product % (1 << 14) == 1 << 13
+
+
+def k0_p01_tie(stimulus: Stimulus) -> None:
+    """Appends a restart and one-carrier bursts that reach a negative tie of K0 P01p."""
+    select = clamp_restart(stimulus)
+    select_line = one_carrier(stimulus)
+    one_carrier(stimulus, pilot=False)
+    one_carrier(stimulus)
+    shown_line = one_carrier(stimulus)
+    one_carrier(stimulus, pilot=False)
+    tie = select + 2
+
+    # the innovation of the first pilot sets R for the tie two bursts later
+    bursts = traced_burst(stimulus, select), traced_burst(stimulus, select + 1)
+    record = bursts[0].entries[0]
+    for y_i in range(2048):
+        z_i, _ = model.remove_boost(y_i, 0, record.w)
+        update = pilot_update(record, (y_i, 0))
+        _, _, c_term, e_term = model.doppler_terms(record.predicted, 16 * z_i, 0)
+        index = model.doppler_result(c_term, e_term) if record.predicted.u else 0
+        between = model.predict(update.updated, bursts[1].q_h, bursts[1].q_d)
+        predicted = model.predict(between, model.Q_H[index], model.Q_D[index])
+        if p01_update_tie(model.update(predicted, 0, 0), predicted):
+            break
+    else:
+        raise SystemExit("numeric_edges: no input gives a tie of K0 P01p")
+    set_sample(stimulus, select_line, (y_i, 0))
+    tied = traced_burst(stimulus, tie).entries[0]
+    if not p01_update_tie(tied.update, tied.predicted):
+        raise SystemExit("numeric_edges: no tie of K0 P01p at "
+                         + model.format_entry(tied.predicted))
+
+    # the largest innovation at the next pilot, where P01 of -1 instead of 0 changes the gain
+    burst = traced_burst(stimulus, tie + 1)
+    shown = burst.entries[0]
+    wrong = tied.updated._replace(p01=tied.updated.p01 - 1)
+    wrong_predicted = model.predict(wrong, burst.q_h, burst.q_d)
+
+    def moved(sample: tuple[int, int]) -> int:
+        right = pilot_update(shown, sample).updated
+        other = pilot_update(shown, sample, wrong_predicted).updated
+        return sum(abs(a - b) for a, b in zip(right[:4], other[:4]))
+
+    sample = max(CORNERS, key=moved)
+    if moved(sample) == 0:
+        raise SystemExit("numeric_edges: P01' at the tie of K0 P01p does not show")
+    set_sample(stimulus, shown_line, sample)
+
+
 def numeric_edges(rng: random.Random) -> Stimulus:
     """A clamped P00p at a pilot, C near two Doppler thresholds, slope sums at a step."""
     stimulus = Stimulus()
@@ -501,8 +686,10 @@ def numeric_edges(rng: random.Random) -> Stimulus:
     for symbol in CLAMP_SYMBOLS:
         stimulus.carriers([(0, 0)], 0, symbol)
         stimulus.idle(model.MIN_GAP)
-    for symbol, sample in ((0, CLAMP_PILOT), (1, (0, 0)), (1, (0, 0))):
-        stimulus.carriers([sample], 0, symbol)
+    # The pilot leaves H = 0, so the next burst predicts H = D, a slope s just
+    # above one, which its second carrier takes through the canceller to carrier 0.
+    for symbol, samples in ((0, [CLAMP_PILOT]), (1, [(0, 0), SLOPE_CARRIER]), (1, [(0, 0)])):
+        stimulus.carriers(samples, 0, symbol)
         stimulus.idle(model.MIN_GAP)
     first_edge_burst = len(CLAMP_SYMBOLS) + 3
 
@@ -522,6 +709,9 @@ def numeric_edges(rng: random.Random) -> Stimulus:
     place_doppler_margin(stimulus, starts[9], first_edge_burst + 9, -EDGE_MARGIN)
     last = EDGE_SYMBOLS - 1
     place_slope_ties(stimulus, starts[last], first_edge_burst + last, rng)
+
+    k1_tie(stimulus)
+    k0_p01_tie(stimulus)
     return stimulus
 
 

@@ -392,12 +392,18 @@ def test_numeric_edges_case_keeps_its_edges():
     result = model.run_stimulus(cases.build("numeric_edges").words(), trace=True)
     first = len(cases.CLAMP_SYMBOLS) + 3
 
-    clamped = [record for burst in result.bursts for record in burst.entries
+    clamped = [record for burst in result.bursts[:first] for record in burst.entries
                if record.pilot
                and record.read.p00 + 2 * record.read.p01 + record.read.p11 + burst.q_h < 0]
     assert len(clamped) == 1
     assert clamped[0].update.S == clamped[0].read.r
     assert clamped[0].update.e_i != 0
+
+    # H = D after the clamp pilot, a slope just above one that reaches carrier 0
+    shown = result.bursts[len(cases.CLAMP_SYMBOLS) + 1]
+    assert shown.entries[0].slope.e >= 15
+    assert 1 << 14 <= shown.entries[0].slope.s_i < (1 << 15) - 1
+    assert shown.k_last == 1 and shown.carriers[0].du_i != 0
 
     # 256 C just below one threshold in symbol 8 and just above one in symbol 9
     below = cases.threshold_margins(result.bursts[first + 8].C, result.bursts[first + 8].E)
@@ -411,6 +417,67 @@ def test_numeric_edges_case_keeps_its_edges():
     products = cases.slope_products(last, s_i, range(last.p_last + 1))
     assert all(last.carriers[k].s_i == model.rsat(sum(terms), 14, 16) for k, terms in products)
     assert set().union(*(cases.tie_taps(terms) for _, terms in products)) == set(range(model.TAPS))
+
+    # after the later restarts, one pilot has P01p T and one K0 P01p at a negative tie
+    restarts = [burst.number for burst in result.bursts if burst.restart][-2:]
+    gain_ties = [(burst, burst.entries[0]) for burst in result.bursts[restarts[0]:restarts[1]]
+                 if burst.entries[0].pilot and cases.p01_tie(burst.entries[0].predicted)]
+    assert len(gain_ties) == 1
+    burst, record = gain_ties[0]
+    assert record.predicted.p01 == -1 and record.update.S >= 1 << 15
+    assert (record.update.T, record.update.K1) == (32768, -1)
+    assert all(cases.gain_steps(record.update))
+    shown = result.bursts[burst.number + 1].outputs[0]
+    assert (shown.chan_i, shown.chan_q) == (record.updated.h_i + record.updated.d_i,
+                                            record.updated.h_q + record.updated.d_q)
+
+    update_ties = [record for burst in result.bursts[restarts[1]:] for record in burst.entries
+                   if record.pilot and cases.p01_update_tie(record.update, record.predicted)]
+    assert len(update_ties) == 1
+    record = update_ties[0]
+    assert (record.predicted.p01, record.update.K0, record.updated.p01) == (-1, 8192, 0)
+
+
+def test_p01_tie_search_rejects_rounded_products():
+    # S = 32,769 takes T = 32,768, so an odd P01p is a tie and an even one is not
+    assert cases.p01_tie(model.Entry(0, 0, 0, 0, 2, -1, 0, 32767))
+    assert not cases.p01_tie(model.Entry(0, 0, 0, 0, 2, -2, 0, 32767))
+    assert not cases.p01_tie(model.Entry(0, 0, 0, 0, 2, 1, 0, 32767))
+    assert not cases.p01_tie(model.Entry(0, 0, 0, 0, 0, -1, 0, 32767))
+
+    # K0 = 8,192 halves P01p = -1, and K0 = 8,193 does not
+    predicted = model.Entry(0, 0, 0, 0, 1022, -1, 256, 1023)
+    assert cases.p01_update_tie(model.update(predicted, 0, 0), predicted)
+    predicted = model.Entry(0, 0, 0, 0, 1022, 1, 256, 1023)
+    assert not cases.p01_update_tie(model.update(predicted, 0, 0), predicted)
+    predicted = model.Entry(0, 0, 0, 0, 1100, -1, 256, 1023)
+    assert not cases.p01_update_tie(model.update(predicted, 0, 0), predicted)
+
+
+def test_numeric_edges_ties_show_when_rounded_toward_zero(monkeypatch):
+    words = cases.build("numeric_edges").words()
+    expected = model.run_stimulus(words).outputs
+    gain, update = model.gain, model.update
+
+    # K1 with a negative tie rounded toward zero
+    def gain_toward_zero(p00p, p01p, r):
+        S, T, eS, K0, _ = gain(p00p, p01p, r)
+        return S, T, eS, K0, model.sat((p01p * T + (1 << eS)) >> (eS + 1), 16)
+
+    monkeypatch.setattr(model, "gain", gain_toward_zero)
+    assert model.run_stimulus(words).outputs != expected
+    monkeypatch.setattr(model, "gain", gain)
+
+    # K0 P01p with a negative tie rounded toward zero
+    def update_toward_zero(predicted, z16_i, z16_q):
+        result = update(predicted, z16_i, z16_q)
+        product = result.K0 * predicted.p01
+        p01 = model.sat(predicted.p01 - ((product + (1 << 13)) >> 14), 16)
+        result.updated = result.updated._replace(p01=p01)
+        return result
+
+    monkeypatch.setattr(model, "update", update_toward_zero)
+    assert model.run_stimulus(words).outputs != expected
 
 
 # generated files

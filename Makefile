@@ -36,14 +36,22 @@ cts: place
 
 grt: cts $(FLOW_RESULTS)/5_1_grt.odb
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl flow/fastroute.tcl
-	mkdir -p $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)
-	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) FLOW_SDC=$(CURDIR)/constraints/scorpius_ce_func.sdc \
-	  GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" HOLD_SLACK_MARGIN=0.05 \
-	  $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_1_grt.log
+# Global route with setup repair on its estimate, then hold repair one corner
+# at a time, each in its own session
+GRT_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_1_grt.log
+GRT_SETUP_MARGIN ?= 0.2
+GRT_ENV = RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) FLOW_SDC=$(CURDIR)/constraints/scorpius_ce_func.sdc \
+  GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) HOLD_SLACK_MARGIN=0.05
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl flow/grt_hold.tcl flow/fastroute.tcl \
+  flow/layer_rc.tcl flow/load_corners.tcl
+	mkdir -p $(dir $(GRT_LOG))
+	$(GRT_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(GRT_LOG)
 	test -s $@
+	$(GRT_ENV) LOAD_CORNER=slow $(OPENROAD) flow/grt_hold.tcl 2>&1 | tee $(GRT_LOG:.log=_hold_slow.log)
+	$(GRT_ENV) LOAD_CORNER=fast $(OPENROAD) flow/grt_hold.tcl 2>&1 | tee $(GRT_LOG:.log=_hold_fast.log)
+	grep -h 'FLW-075[0-3]' $(GRT_LOG) $(GRT_LOG:.log=_hold_slow.log) $(GRT_LOG:.log=_hold_fast.log)
 	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_RESULTS)/5_1_grt.sdc
-	grep -A9 'GRT-0096' $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_1_grt.log \
+	grep -A9 'GRT-0096' $(GRT_LOG) \
 	  | grep '^Total' | tail -1 | tee $(FLOW_REPORTS)/grt_overflow.txt
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) STAGE=5_1_grt \
 	  $(OPENROAD) flow/report.tcl | tee $(FLOW_REPORTS)/timing_5_1_grt.txt

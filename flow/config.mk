@@ -65,7 +65,9 @@ export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
 
-# placement, with the chains stitched by location after global placement
+# placement, with the chains stitched by location after global placement,
+# and the read data buffered at the macro pins and fixed there before it
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/dout_buffers.tcl
 export PLACE_DENSITY ?= 0.55
 export SCAN_STRIP_HEIGHT = 60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/channel_cells.tcl
+
 source $::env(FLOW_DIR)/scan.tcl
 scan_stitch
 

@@ -1,0 +1,51 @@
+# Global placement takes a cell of another unit into a channel where its
+# loads lie in two or three channels at one x, since it sees no wire cost in
+# crossing a macro. In s15 the tracker's choice among the groups' read data
+# put 115 cells deep into the middle channel, whose wires then crossed the
+# macros, where the global router has no vertical track, and through the
+# mouth (518 nets against 431). Every cell in a channel that is not its own
+# group's moves to the channel's mouth, and legalization spreads it there.
+source $::env(FLOW_DIR)/geometry.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set column_east [expr { round([dict get [floorplan_geometry] column_east] * $dbu) }]
+set mouth_x [expr { $column_east + round(2.0 * $dbu) }]
+
+# each channel's span and the prefix of its group's cells
+set channels {}
+foreach group [macro_groups] {
+  set first [[$block findInst [lindex $group 0]] getBBox]
+  set second [[$block findInst [lindex $group 1]] getBBox]
+  set low [expr { min([$first yMax], [$second yMax]) }]
+  set high [expr { max([$first yMin], [$second yMin]) }]
+  lappend channels [list $low $high [lindex [split [lindex $group 0] .] 0].]
+}
+
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER} } {
+    continue
+  }
+  set name [$inst getName]
+  if { ![string match u_* $name] || [string match u_clock_mux* $name] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { $x >= $column_east } {
+    continue
+  }
+  foreach channel $channels {
+    lassign $channel low high prefix
+    if { $y > $low && $y < $high && ![string match $prefix* $name] } {
+      lassign [$inst getLocation] old_x old_y
+      $inst setLocation $mouth_x $old_y
+      dict incr moved [lindex [split $name .] 0]
+      break
+    }
+  }
+}
+utl::info FLW 740 "Channel cells moved to the mouths: [expr { [dict size $moved] ? $moved : {none} }]"

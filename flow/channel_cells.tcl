@@ -48,4 +48,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 740 "Channel cells moved to the mouths: [expr { [dict size $moved] ? $moved : {none} }]"
+utl::info FLW 742 "Channel cells moved to the mouths: [expr { [dict size $moved] ? $moved : {none} }]"

@@ -40,8 +40,11 @@ grt: cts $(FLOW_RESULTS)/5_1_grt.odb
 # at a time, each in its own session
 GRT_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_1_grt.log
 GRT_SETUP_MARGIN ?= 0.2
+# The test controls are left free, as in the stock steps, so that the shift
+# paths get their hold repair.
 GRT_ENV = RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) FLOW_SDC=$(CURDIR)/constraints/scorpius_ce_func.sdc \
-  GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) HOLD_SLACK_MARGIN=0.05
+  GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) HOLD_SLACK_MARGIN=0.05 \
+  SDC_TEST_CONTROLS=free
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl flow/grt_hold.tcl flow/fastroute.tcl \
   flow/layer_rc.tcl flow/load_corners.tcl
 	mkdir -p $(dir $(GRT_LOG))
@@ -74,30 +77,37 @@ eco: route $(FLOW_RESULTS)/5_4_eco.odb
 
 # The ECO repairs against sign-off's parasitics where ECO_SPEF_DIR names a
 # sign-off run's folder, otherwise against the flow's own extraction, which
-# runs in a session of its own. The repaired database is extracted again for
-# its report.
+# runs in a session of its own. Repair and the incremental global route make
+# 5_4_eco_repaired.odb, and the detailed route with its antenna repair makes
+# 5_4_eco.odb, which fails unless it ends with neither router violations nor
+# antenna nets. The result is extracted again for its report.
 ECO_SPEF_DIR ?=
 ECO_SPEF_SLOW = $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/slow_1p08V_125C.spef,$(FLOW_REPORTS)/5_3_fillcell.spef)
 ECO_SPEF_FAST = $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/fast_1p32V_m40C.spef,$(FLOW_REPORTS)/5_3_fillcell.spef)
 ECO_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_4_eco.log
+ECO_ROUTE_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_4_eco_route.log
 # a second round starts from the first one's database (ECO_START)
 ECO_START ?= $(FLOW_RESULTS)/5_3_fillcell.odb
-$(FLOW_RESULTS)/5_4_eco.odb: $(ECO_START) flow/eco.tcl flow/eco_antennas.tcl flow/extract.tcl flow/clock_fanout.tcl flow/eco_limits.tcl flow/fastroute.tcl flow/eco_reroute.tcl flow/eco_mouths.tcl
+# new cells stay two rows clear of the macros' pin edges
+ECO_PIN_BAND ?= 7.56
+ECO_ROUTE_ITERATIONS ?= 30
+ECO_ENV = ECO_REPORTS=$(FLOW_REPORTS) ECO_PIN_BAND=$(ECO_PIN_BAND) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+  SDC_TEST_CONTROLS=free
+$(FLOW_RESULTS)/5_4_eco_repaired.odb: $(ECO_START) flow/eco.tcl flow/eco_limits.tcl flow/extract.tcl flow/clock_fanout.tcl flow/fastroute.tcl
+	mkdir -p $(dir $(ECO_LOG))
 	$(if $(ECO_SPEF_DIR),,EXTRACT_ODB=$< EXTRACT_SPEF=$(ECO_SPEF_SLOW) \
 	  $(OPENROAD) flow/extract.tcl > $(FLOW_REPORTS)/timing_5_3_fillcell.txt)
-	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_REPORTS=$(FLOW_REPORTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	ECO_INPUT=$< ECO_OUTPUT=$@ $(ECO_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOG)
 	test -s $@
-	if grep -q 'violation type' $(FLOW_REPORTS)/eco_route_drc.rpt; then \
-	  ECO_OUTPUT=$@ ECO_REPORTS=$(FLOW_REPORTS) ECO_DRC_REPORT=$(FLOW_REPORTS)/eco_route_drc.rpt \
-	  $(OPENROAD) flow/eco_reroute.tcl 2>&1 | tee $(ECO_LOG:.log=_reroute.log); fi
-	if grep -qs 'violation type' $(FLOW_REPORTS)/eco_reroute_drc.rpt; then \
-	  ECO_OUTPUT=$@ ECO_REPORTS=$(FLOW_REPORTS) ECO_DRC_REPORT=$(FLOW_REPORTS)/eco_reroute_drc.rpt \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" $(OPENROAD) flow/eco_mouths.tcl 2>&1 | tee $(ECO_LOG:.log=_mouths.log); fi
-	ECO_OUTPUT=$@ ECO_REPORTS=$(FLOW_REPORTS) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	  $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(ECO_LOG:.log=_antennas.log)
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco_repaired.odb flow/eco_reroute.tcl flow/eco_limits.tcl flow/fastroute.tcl
+	ECO_INPUT=$< ECO_OUTPUT=$@ $(ECO_ENV) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  $(OPENROAD) flow/eco_reroute.tcl 2>&1 | tee $(ECO_ROUTE_LOG)
+	grep -E 'FLW-076[12]' $(ECO_LOG)
+	grep 'FLW-0766' $(ECO_ROUTE_LOG) | grep -q ': 0 router violations, 0 antenna nets' || \
+	  { grep 'FLW-0766' $(ECO_ROUTE_LOG); mv $@ $(@:.odb=_failed.odb); exit 1; }
 	EXTRACT_ODB=$@ EXTRACT_SPEF=$(FLOW_REPORTS)/5_4_eco.spef \
 	  $(OPENROAD) flow/extract.tcl > $(FLOW_REPORTS)/timing_5_4_eco.txt
 	grep 'FLW-0770' $(FLOW_REPORTS)/timing_5_4_eco.txt

@@ -1,9 +1,13 @@
-# Timing ECO on the routed database: setup and hold repair on extracted
-# parasitics at both corners, then the design is routed again on its guides.
+# Timing ECO on the routed database, repaired against extracted parasitics at
+# both corners. Only the cells that the repair adds, resizes or moves change
+# place, and only their nets lose their wires. This session ends with the
+# incremental global route of those nets; the detailed route and its antenna
+# repair run in the next one (flow/eco_reroute.tcl).
 source $::env(FLOW_DIR)/load_corners.tcl
 read_db $::env(ECO_INPUT)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/../constraints/scorpius_ce_func.sdc
@@ -29,60 +33,229 @@ foreach net [$block getNets] {
   }
 }
 
-proc slacks { label } {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  utl::info FLW 760 [format "ECO %s: setup %.3f ns, hold %.3f ns, setup TNS %.3f ns" $label $setup $hold $tns]
-  return [list $setup $hold]
-}
+source $::env(FLOW_DIR)/eco_limits.tcl
+eco_figures "before"
 
-slacks "before"
+# master, place and signal nets of every cell, to find what the repair changed
+proc cell_states { } {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        lappend nets [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $states
+}
 
 # The global router keeps no setting in the database, and without the
 # flow's layer adjustments it sent flow-14's ECO nets over the macros and
-# into the mouths' corners, where 95 shorts stayed through ten iterations.
+# into the mouths' corners.
 source $::env(FLOW_DIR)/fastroute.tcl
 
+# The existing nets' guides hold the channels at the global router's
+# capacity, so it sends the ECO's new channel nets, routed after them, over
+# the macros. The channels' Metal2 and Metal3 count more fully here, which
+# took flow-14's nets so guided from 22 to 13 of 1,903.
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.0
+
 remove_fillers
-global_route -start_incremental -congestion_iterations 3 -allow_congestion
+set before [cell_states]
+global_route -start_incremental -congestion_iterations 30 -allow_congestion
+
+# clock nets over the fanout or spread bounds
 source $::env(FLOW_DIR)/clock_fanout.tcl
 split_clock_nets 8 500 sg13g2_buf_8
-source $::env(FLOW_DIR)/eco_limits.tcl
-repair_routed_limits sg13g2_buf_8
+
+# A split buffer whose loads lie in two channels lands on the macro between
+# them, and the detailed placer would put it inside a channel, whose net then
+# crosses the macros' Metal4 supply stripes. It goes to the mouth, east of
+# the column, where both channels open.
+set column_east 0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set column_east [expr { max($column_east, [[$inst getBBox] xMax]) }]
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match clock_split_* [$inst getName]] && ![dict exists $before [$inst getName]] } {
+    lassign [$inst getLocation] x y
+    foreach box $macro_boxes {
+      if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+        $inst setLocation [expr { $column_east + round(10 * $dbu) }] $y
+        break
+      }
+    }
+  }
+}
+
+# slew and capacitance, sizing first
+repair_routed_limits sg13g2_buf_8 3
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
-detailed_placement
+
+# setup, sizing and pin swaps first, buffering only for what they leave
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,buffer -skip_buffer_removal
+
+repair_hold_at_loads $::env(ECO_HOLD_MARGIN) 0.0 4
+
+eco_figures "after repair"
+
+# only new and resized cells move
+set movable {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
+    lappend movable $inst
+  }
+}
+legalize_cells $movable $::env(ECO_PIN_BAND)
 check_placement -verbose
 
-# Every signal wire is destroyed and the design is routed again on its
-# guides. Routed around the old wires, only the touched nets and those on
-# macro pins and ports, the detailed router kept about 100 Metal4 shorts
-# through 40 iterations, and old wires that reach an off-grid pin are read
-# back as non-orthogonal (DRT-1010).
+# what changed: cells added, resized, moved or connected otherwise, and nets
+set after [cell_states]
+set added 0
+set resized 0
+set moved 0
+set reconnected 0
+set touched [dict create]
+dict for {name state} $after {
+  lassign $state master location orient nets
+  if { ![dict exists $before $name] } {
+    incr added
+    foreach {pin net} $nets {
+      dict set touched $net 1
+    }
+    continue
+  }
+  lassign [dict get $before $name] old_master old_location old_orient old_nets
+  if { $master ne $old_master || $location ne $old_location || $orient ne $old_orient } {
+    if { $master ne $old_master } {
+      incr resized
+    }
+    if { $location ne $old_location || $orient ne $old_orient } {
+      incr moved
+    }
+    foreach {pin net} [concat $nets $old_nets] {
+      dict set touched $net 1
+    }
+  } elseif { $nets ne $old_nets } {
+    incr reconnected
+    set old_map [dict create {*}$old_nets]
+    foreach {pin net} $nets {
+      if { ![dict exists $old_map $pin] || [dict get $old_map $pin] ne $net } {
+        dict set touched $net 1
+        if { [dict exists $old_map $pin] } {
+          dict set touched [dict get $old_map $pin] 1
+        }
+      }
+    }
+  }
+}
+set removed 0
+dict for {name state} $before {
+  if { ![dict exists $after $name] } {
+    incr removed
+    foreach {pin net} [lindex $state 3] {
+      dict set touched $net 1
+    }
+  }
+}
+
+# wires of the touched nets only
 set rerouted 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
     continue
   }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
-    incr rerouted
+  }
+  incr rerouted
+}
+set total 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    incr total
   }
 }
-utl::info FLW 762 "ECO: $rerouted nets routed again"
-global_route -end_incremental -congestion_iterations 30 -allow_congestion
-global_connect
-# flow-14's first ECO stayed at 95 violations from the eighth iteration on,
-# so the route stops at the twentieth and the nets that are left get new
-# guides in a session of their own (flow/eco_reroute.tcl).
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -droute_end_iter 20
+utl::info FLW 761 "ECO cells: $added added, $resized resized, $moved moved, $reconnected with pins swapped, $removed removed"
+utl::info FLW 762 [format "ECO nets: %d of %d signal nets routed again (%.2f%%)" $rerouted $total [expr { 100.0 * $rerouted / $total }]]
 
-# Antennas are repaired in a session of their own (flow/eco_antennas.tcl).
-# Here repair_antennas leaves the global router's guides marked congested
-# from the mouths' overflow, and the detailed router then refuses them
-# (DRT-0352).
+global_route -end_incremental -congestion_iterations 30 -allow_congestion
+
+# A net whose guides still cross a macro's blocked Metal2 or Metal3 gets
+# guides of its own: every gcell of its pins' box, widened by two gcells,
+# that does not lie wholly on a macro, on every signal layer. The detailed
+# router finds the channel's tracks there, where from the global router's
+# guides it left Metal4 shorts with the macros' supply stripes.
+proc inside_macro { box macros } {
+  foreach macro $macros {
+    if { [lindex $box 0] >= [$macro xMin] && [lindex $box 2] <= [$macro xMax] \
+      && [lindex $box 1] >= [$macro yMin] && [lindex $box 3] <= [$macro yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set gcell [expr { round(7.2 * $dbu) }]
+set signal_layers [lmap name {Metal1 Metal2 Metal3 Metal4 Metal5} { [ord::get_db_tech] findLayer $name }]
+set guided 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net getWire] ne "NULL" } {
+    continue
+  }
+  set crossing 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if { [[$guide getLayer] getName] in {Metal2 Metal3} \
+      && [inside_macro [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $macro_boxes] } {
+      set crossing 1
+      break
+    }
+  }
+  if { !$crossing } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set x0 [expr { (int([tcl::mathfunc::min {*}$xs] / $gcell) - 2) * $gcell }]
+  set y0 [expr { (int([tcl::mathfunc::min {*}$ys] / $gcell) - 2) * $gcell }]
+  set x1 [expr { (int([tcl::mathfunc::max {*}$xs] / $gcell) + 3) * $gcell }]
+  set y1 [expr { (int([tcl::mathfunc::max {*}$ys] / $gcell) + 3) * $gcell }]
+  $net clearGuides
+  for { set x $x0 } { $x < $x1 } { incr x $gcell } {
+    for { set y $y0 } { $y < $y1 } { incr y $gcell } {
+      set tile [list $x $y [expr { $x + $gcell }] [expr { $y + $gcell }]]
+      if { [inside_macro $tile $macro_boxes] } {
+        continue
+      }
+      set rect [odb::Rect]
+      $rect init {*}$tile
+      foreach layer $signal_layers below [concat [lrange $signal_layers 1 end] [list [lindex $signal_layers end]]] {
+        odb::dbGuide_create $net $layer $below $rect 0
+      }
+    }
+  }
+  incr guided
+}
+utl::info FLW 768 "ECO nets: $guided nets given guides clear of the macros"
+
+global_connect
 write_db $::env(ECO_OUTPUT)

@@ -46,7 +46,7 @@ GRT_ENV = RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) FLOW_SDC=$(CUR
   GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) HOLD_SLACK_MARGIN=0.05 \
   SDC_TEST_CONTROLS=free
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl flow/grt_hold.tcl flow/fastroute.tcl \
-  flow/layer_rc.tcl flow/load_corners.tcl
+  flow/layer_rc.tcl flow/load_corners.tcl flow/eco_limits.tcl
 	mkdir -p $(dir $(GRT_LOG))
 	$(GRT_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(GRT_LOG)
 	test -s $@

@@ -160,7 +160,7 @@ proc repair_hold_at_loads { hold_margin setup_margin rounds } {
       incr inserted
       incr round_inserted $kept
     }
-    utl::info FLW 785 "ECO hold round $round: [llength $failing] endpoints under the margin, $round_inserted delay cells at their loads"
+    utl::info FLW 785 "Hold round $round: [llength $failing] endpoints under the margin, $round_inserted delay cells at their loads"
   }
   set left [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint]]
@@ -172,7 +172,7 @@ proc repair_hold_at_loads { hold_margin setup_margin rounds } {
       dict incr by_cell [[$inst getMaster] getName]
     }
   }
-  utl::info FLW 786 "ECO hold: $count delay cells at load pins ([join [lsort -stride 2 [dict get $by_cell]] { }]), $skipped_setup repairs refused for setup, $skipped_ports port endpoints left, $left endpoints still failing"
+  utl::info FLW 786 "Hold: $count delay cells at load pins ([join [lsort -stride 2 [dict get $by_cell]] { }]), $skipped_setup repairs refused for setup, $skipped_ports port endpoints left, $left endpoints still failing"
   return $count
 }
 

@@ -18,8 +18,12 @@ set before [llength [[ord::get_db_block] getInsts]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 752 [format "Global route hold at %s before repair: %.3f ns" $::env(LOAD_CORNER) $hold]
 
+# One delay cell at each failing load, since repair_timing -hold buffers a
+# driver ahead of all its failing loads and flow-14's tree stage so left
+# hold30132 driving three loads 660 um apart (375.8 fF against 300).
+source $::env(FLOW_DIR)/eco_limits.tcl
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -skip_buffer_removal
+repair_hold_at_loads $::env(HOLD_SLACK_MARGIN) 0.0 4
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_$::env(LOAD_CORNER).rpt

@@ -444,14 +444,20 @@ module sce_tracker (
                       | ({64{state_pick[1]}} & state_data_1)
                       | ({64{state_pick[2]}} & state_data_2);
 
-  // Entries without a pilot leave with their prediction. Each group holds
-  // the predicted H of its last entry from the predict cycle until the
-  // group's next predict cycle, at least six cycles later, so the grid stream
-  // only chooses.
+  // Entries without a pilot leave with their prediction, formed again from
+  // the capture. Each group's sum is formed before the choice, so that the
+  // group select stays off the carry chain.
   logic [1:0]         late_group;
   logic               late_initial;
-  logic [2:0][15:0]   held_h_i;
-  logic [2:0][15:0]   held_h_q;
+  logic [2:0][15:0]   late_sum_h_i;
+  logic [2:0][15:0]   late_sum_h_q;
+
+  always_comb begin
+    for (int g = 0; g < 3; g++) begin
+      late_sum_h_i[g] = saturate(21'(captured[g].h_i) + 21'(captured[g].d_i));
+      late_sum_h_q[g] = saturate(21'(captured[g].h_q) + 21'(captured[g].d_q));
+    end
+  end
 
   always_comb begin
     case (token_stage5.group)
@@ -508,17 +514,8 @@ module sce_tracker (
   // P00p and R are never negative, so max(1, sum) only mends a zero sum
   assign gain_denominator = {gain_sum[15:1], gain_sum[0] | ~|gain_sum[15:1]};
 
-  entry_t     predict_entry;
-  logic       predict_clock;
-  logic [2:0] predict_group;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      predict_group <= 3'b000;
-    end else begin
-      predict_group <= capture_valid ? group_one_hot(token_capture.group) : 3'b000;
-    end
-  end
+  entry_t predict_entry;
+  logic   predict_clock;
 
   sce_clock_gate u_predict_gate (
     .clock       (clock),
@@ -529,23 +526,6 @@ module sce_tracker (
 
   always_ff @(posedge predict_clock) begin
     predict_entry <= predicted;
-  end
-
-  // held prediction of each group
-  for (genvar g = 0; g < 3; g++) begin : g_held
-    logic held_clock;
-
-    sce_clock_gate u_held_gate (
-      .clock       (clock),
-      .enable      (predict_group[g]),
-      .test_enable (test_enable),
-      .gated_clock (held_clock)
-    );
-
-    always_ff @(posedge held_clock) begin
-      held_h_i[g] <= predicted.h_i;
-      held_h_q[g] <= predicted.h_q;
-    end
   end
 
   // pilot stage flags, one per cycle from the predict stage on
@@ -1007,8 +987,8 @@ module sce_tracker (
   logic signed [15:0] late_d_i;
   logic signed [15:0] late_d_q;
 
-  assign late_h_i = held_h_i[late_group];
-  assign late_h_q = held_h_q[late_group];
+  assign late_h_i = late_initial ? 16'sd0 : late_sum_h_i[late_group];
+  assign late_h_q = late_initial ? 16'sd0 : late_sum_h_q[late_group];
   assign late_d_i = late_initial ? 16'sd0 : captured[late_group].d_i;
   assign late_d_q = late_initial ? 16'sd0 : captured[late_group].d_q;
 

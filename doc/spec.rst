@@ -975,7 +975,7 @@ write and the grid stream.
    * - tP - 1
      - read data at the macro pins, captured at the end of the cycle; initial state decided by p > hw[b]
    * - tP
-     - group select, initial state, prediction, S = max(1, P00p + R); the predicted H of an entry without a pilot held for its group
+     - group select, initial state, prediction, S = max(1, P00p + R)
    * - tP + 1
      - floor(log2 S), idx(S) and recip; write data of an entry without a pilot loaded
    * - tP + 2
@@ -985,7 +985,7 @@ write and the grid stream.
    * - tP + 4
      - products K0 e and K1 e
    * - tP + 5
-     - H' and D'; products e_i^2, e_q^2, K1 P01p and K0 P00p; P00p + R and 15 R - P00p for R'
+     - H' and D'; products e_i^2, e_q^2, K1 P01p and K0 P00p; P00p + R and 15 R - P00p for R'; an entry without a pilot is predicted again from its captured word
    * - tP + 6
      - grid stream; v, P11' and P00'; product K0 P01p
    * - tP + 7
@@ -1012,9 +1012,7 @@ R' is formed as floor((v + 15 R - P00p + 8 - [v < P00p + R]) / 16), which
 equals R + rnd(v - P00p - R, 4). The terms P00p + R and 15 R - P00p + 7 or + 8
 are registered at tP + 5, so that tP + 7 adds v to both, limits each sum to
 R_MIN and 32767 from its top bits, and chooses one by the compare of v with
-P00p + R. An entry without a pilot takes its predicted H from a register of its
-group, loaded in its predict cycle and held until the group's next predict
-cycle at least six cycles later, so that the grid stream only chooses.
+P00p + R.
 
 The read command of entry 0 comes from the pins in c0, that of entry 1 from the
 input register holding carrier 0, and that of entry p >= 2 from the input

@@ -23,6 +23,10 @@ utl::info FLW 752 [format "Global route hold at %s before repair: %.3f ns" $::en
 # hold30132 driving three loads 660 um apart (375.8 fF against 300).
 source $::env(FLOW_DIR)/eco_limits.tcl
 global_route -start_incremental
+
+# insert_buffer legalizes each delay cell, and crashes in the detailed
+# placer (pointOffMacro) unless a legalization has run in the session
+detailed_placement
 repair_hold_at_loads $::env(HOLD_SLACK_MARGIN) 0.0 4
 detailed_placement
 check_placement -verbose

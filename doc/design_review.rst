@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second review of the plan added cases S1 to S4. A third review covered the
 change of the floorplan to one column of three macro pairs, which the measured
-cell area allowed, and added cases F1 to F8.
+cell area allowed, and added cases F1 to F8. A reading of flow-14's routed
+and signed-off design added cases C1 to C10.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``), model tests by their
@@ -183,3 +184,63 @@ function in ``model/test_model.py``, and flow runs by their record in
      - Metal5 over the macros is free apart from the grid straps and adds to the channel's capacity. The global route judges it.
      - global route of the placed design with no overflow in the channels
      - passes on flow-14, no overflow (flow-13 left 8 tracks at the mouths)
+   * - C1
+     - Placement read -0.03 ns and the tree stage -0.00 ns, but sign-off's extraction of the route read -0.862 ns, so placement and tree repair worked on parasitics about 0.85 ns optimistic.
+     - high
+     - Wire models fitted to the extraction path by path (``flow/layer_rc.tcl``), a placement margin of 0.3 ns, setup repair at global route and hold repaired there one corner at a time.
+     - correlation table and stage figures in ``runs/flow-15-closure.rst``
+     - the global-route estimate of the worst 200 paths reads 0.024 ns from the extraction on average; flow-15's global route reads +0.20 ns after repair
+   * - C2
+     - The ECO destroyed every signal wire and routed the design again, which left 14 Metal4 shorts and 87 antenna nets on a route that had none.
+     - high
+     - The ECO changes only what it repairs (sizing first, then buffers and delay cells at the loads), locks the other cells, routes again only the nets whose pins changed, and repairs antennas in its route session.
+     - ``make eco`` and sign-off's routing and antenna checks
+     - on flow-14's route it changed 2.34% of the nets and reached 0 router violations in eight iterations (``runs/flow-15-closure.rst``)
+   * - C3
+     - The tracker's R update ran a three-term difference, two adds, two compares and the clamp in one cycle, 0.715 ns short at sign-off, and eight more stages were under 0.3 ns in two runs.
+     - high
+     - R' is limited from the top bits of sums whose terms are registered two cycles ahead, the covariance products take their rounding in the multipliers' sums, the group choice has a copy per field, and the Doppler, slope and input stages are shortened. Latency, schedule and results are unchanged.
+     - every bench run, mutants and coverage, and sign-off timing
+     - all bench runs pass; the stage changes and trials are in ``runs/flow-15-closure.rst``
+   * - C4
+     - A_DOUT met its 64 fF limit only through the ECO's buffers (F5).
+     - medium
+     - One buffer at every A_DOUT pin, in the row at the pin, placed and fixed before global placement (``flow/dout_buffers.tcl``).
+     - sign-off capacitance at the macro pins
+     - the largest placed A_DOUT load fell from 54.3 to 9.5 fF in a trial on flow-14's netlist
+   * - C5
+     - The A_DOUT macro_pin entry claimed a unit error that only the flow platform's copy of the Liberty has.
+     - low
+     - The entry is removed, and the flow reads the macro's Liberty from the kit.
+     - sign-off electrical check
+     - done
+   * - C6
+     - A hold buffer drove 375.8 fF against 300, because hold repair buffered a driver ahead of three loads 660 um apart.
+     - medium
+     - Hold is repaired by one delay cell at each failing load, at global route and in the ECO, and no longer in the tree stage.
+     - sign-off capacitance, hold buffers counted by stage in the run record
+     - flow-15's global route added 418 delay cells at slow and 691 at fast
+   * - C7
+     - The ECO's separate antenna repair stopped with DRT-1231 at a diode beside a macro pin.
+     - medium
+     - Antennas are repaired in the ECO's route session, and new diodes stay two rows clear of the macros' pin edges.
+     - sign-off antenna check
+     - see flow-15's run record
+   * - C8
+     - The records, the README picture and the README's figures did not come from one signed-off layout.
+     - medium
+     - Each figure names its run, and runs/signoff.csv is written with ``--record`` from the passing layout.
+     - sign-off record check
+     - open until a layout passes
+   * - C9
+     - The planned size of 31,000 cells stood beside a first synthesis of 61,349 cells at the smallest accepted TAPS.
+     - low
+     - The specification corrects the planned size to about 61,000 cells with its reason, and the limits carry 62,000.
+     - sign-off size check
+     - done
+   * - C10
+     - The bench could not see a one-LSB error of K1 on a negative predicted P01 at a rounding tie.
+     - medium
+     - numeric_edges reaches such a tie, found by a search in the model, and a tie of K0 P01p as well.
+     - ``make tie-check``, which runs the bench on copies of the RTL that round either tie toward zero
+     - both copies fail and the RTL passes

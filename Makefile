@@ -97,15 +97,19 @@ $(FLOW_RESULTS)/5_4_eco_repaired.odb: $(ECO_START) flow/eco.tcl flow/eco_limits.
 	mkdir -p $(dir $(ECO_LOG))
 	$(if $(ECO_SPEF_DIR),,EXTRACT_ODB=$< EXTRACT_SPEF=$(ECO_SPEF_SLOW) \
 	  $(OPENROAD) flow/extract.tcl > $(FLOW_REPORTS)/timing_5_3_fillcell.txt)
-	ECO_INPUT=$< ECO_OUTPUT=$@ $(ECO_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	ECO_INPUT=$< ECO_OUTPUT=$(@:.odb=_slow.odb) LOAD_CORNER=slow $(ECO_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOG)
+	test -s $(@:.odb=_slow.odb)
+	ECO_INPUT=$(@:.odb=_slow.odb) ECO_OUTPUT=$@ LOAD_CORNER=fast $(ECO_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOG:.log=_fast.log)
 	test -s $@
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco_repaired.odb flow/eco_reroute.tcl flow/eco_limits.tcl flow/fastroute.tcl
 	ECO_INPUT=$< ECO_OUTPUT=$@ $(ECO_ENV) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	  $(OPENROAD) flow/eco_reroute.tcl 2>&1 | tee $(ECO_ROUTE_LOG)
-	grep -E 'FLW-076[12]' $(ECO_LOG)
+	grep -E 'FLW-076[012]' $(ECO_LOG) $(ECO_LOG:.log=_fast.log)
 	grep 'FLW-0766' $(ECO_ROUTE_LOG) | grep -q ': 0 router violations, 0 antenna nets' || \
 	  { grep 'FLW-0766' $(ECO_ROUTE_LOG); mv $@ $(@:.odb=_failed.odb); exit 1; }
 	EXTRACT_ODB=$@ EXTRACT_SPEF=$(FLOW_REPORTS)/5_4_eco.spef \

@@ -3,14 +3,19 @@
 # crossing a macro. In s15 the tracker's choice among the groups' read data
 # put 115 cells deep into the middle channel, whose wires then crossed the
 # macros, where the global router has no vertical track, and through the
-# mouth (518 nets against 431). Every cell in a channel that is not its own
-# group's moves to the channel's mouth, and legalization spreads it there.
+# mouth (518 nets against 431). Moved to the mouth itself, the legalizer put
+# them back in the channel's last 35 um, and the wires of the other two
+# groups' read data then ran along the column's edge, where the macros leave
+# the global router no vertical track (1,338 congested gcells in s16). Every
+# cell in a channel that is not its own group's therefore moves 120 um east
+# of the mouth, into rows with every track free, and legalization spreads it
+# there.
 source $::env(FLOW_DIR)/geometry.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set column_east [expr { round([dict get [floorplan_geometry] column_east] * $dbu) }]
-set mouth_x [expr { $column_east + round(2.0 * $dbu) }]
+set mouth_x [expr { $column_east + round(120.0 * $dbu) }]
 
 # each channel's span and the prefix of its group's cells
 set channels {}
@@ -48,4 +53,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 742 "Channel cells moved to the mouths: [expr { [dict size $moved] ? $moved : {none} }]"
+utl::info FLW 742 "Channel cells moved east of the mouths: [expr { [dict size $moved] ? $moved : {none} }]"

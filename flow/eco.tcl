@@ -16,8 +16,13 @@ set_propagated_clock [all_clocks]
 # Parasitics come from a session of their own, because extraction drops the
 # router's patches from the database in memory. Sign-off's files give one
 # corner each, and the flow's own extraction serves both.
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+# The repair runs once for each corner, in a session with that corner alone
+# (LOAD_CORNER), because with both loaded the macros' generated clocks take
+# the slow corner's latency at the fast corner. flow-15's first ECO so read
+# hold -0.763 ns at 902 endpoints and added 2,638 delay cells.
+foreach corner $corners {
+  read_spef -corner $corner [expr { $corner eq "slow" ? $::env(ECO_SPEF_SLOW) : $::env(ECO_SPEF_FAST) }]
+}
 
 # Scan output buffers were named after their ports, brackets included, and
 # such names do not survive the trip through SPEF (STA-1650), so they and
@@ -117,7 +122,16 @@ foreach inst [$block getInsts] {
   }
 }
 legalize_cells $movable $::env(ECO_PIN_BAND)
-check_placement -verbose
+
+# A fixed mouth buffer that repair sized up can overlap a locked neighbour,
+# which the locked legalization leaves (flow-15: place25162 against
+# bist_write_data[13]_mouth_1). Every placed cell is then legalized, and the
+# moves count among the ECO's changes below.
+if { [catch { check_placement -verbose } message] } {
+  utl::warn FLW 788 "ECO placement check failed after the locked legalization, legalizing every placed cell"
+  detailed_placement
+  check_placement -verbose
+}
 
 # what changed: cells added, resized, moved or connected otherwise, and nets
 set after [cell_states]

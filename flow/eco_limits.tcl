@@ -215,7 +215,17 @@ proc legalize_cells { movable depth } {
     }
   }
   set bands [macro_pin_bands $depth]
-  detailed_placement
+  # A cell sized up against a locked or fixed neighbour can leave an overlap
+  # that the locked legalization cannot clear (DPL-0033 on flow-15, a
+  # place buffer against a mouth buffer). The cells are then unlocked and
+  # legalized again, and the moves are counted with the ECO's changes.
+  if { [catch { detailed_placement } message] } {
+    utl::warn FLW 787 "Locked legalization failed ($message), legalizing again with every placed cell free"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+  }
   foreach band $bands {
     odb::dbBlockage_destroy $band
   }

@@ -286,3 +286,98 @@ The synthesized netlist has 61,041 cells (849,010 um2) without ABC's
 buffers. The stage reports load both corners, so their hold figure repeats
 the generated clocks' error (-0.64 ns); the one-corner sessions ended at
 +0.035 ns (slow) and +0.042 ns (fast).
+
+Detailed route and ECO
+----------------------
+
+The detailed route of ``s19`` on 12 threads reached 0 violations in 19
+minutes, and its antenna repair took three more rounds (440, 39 and 3 nets,
+718, 89 and 8 diodes) to 0 antenna nets, 80 minutes in all. Sign-off's
+extraction of that route, read in the ECO, gave setup -0.449 ns at 13
+endpoints (TNS -1.81 ns), 61 slew and 55 capacitance violators, hold
++0.078 ns at slow and -0.139 ns at 140 endpoints at fast.
+
+The ECO's first run loaded both corners, read hold -0.763 ns at 902
+endpoints and added 2,638 delay cells, the generated clocks' error again,
+and its legalization then failed. It now repairs in two sessions, one
+corner each. A mouth buffer that the repair sized up also overlapped a
+locked neighbour (DPL-0033), so the ECO legalizes every placed cell when the
+locked legalization leaves an overlap. The final ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Cells added, resized, moved
+     - Nets routed again
+     - Result
+   * - slow
+     - 57, 74, 44
+     - 365 of 77,954
+     - setup +0.114 ns, 14 delay cells, 61 drivers sized up for slew and capacitance
+   * - fast
+     - 253, 0, 0
+     - 441 of 78,207
+     - hold +0.050 ns
+   * - route
+     - 90 diodes
+     -
+     - 0 violations after 9 iterations, antennas 26, then 3, then 0 nets
+
+Sign-off of the result
+----------------------
+
+``signoff run`` on ``s19``'s final database (``build/signoff/flow15``), all
+checks but DRC and LVS::
+
+   SIGNOFF FAIL scorpius_ce (not signed off): 22 passed; failed: mutants, routing, antenna;
+     open: slack, electrical, record; not applicable: frozen, rebuilt, levels, faults; not run: drc, lvs
+
+Routing and antenna fail only because their pending rows no longer cover a
+miss, and the rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - flow-14 after its ECO
+     - flow-15 after its ECO
+   * - setup, slow, func
+     - -0.715 ns, 36 endpoints
+     - -0.886 ns, 6 endpoints (TNS -2.28 ns)
+   * - hold, worst corner
+     - +0.028 ns
+     - -0.124 ns at fast, 8 endpoints
+   * - slew and capacitance pins, slow
+     - 19 and 30
+     - 20 and 10
+   * - router violations, antenna nets
+     - 14 shorts, 87 nets
+     - 0, 0
+   * - IR drop
+     - 0.49%
+     - 0.17%
+   * - power over the workload
+     - 37.3 mW
+     - 37.1 mW
+   * - standard-cell area
+     - 1,149,809 um2
+     - 1,130,549 um2
+
+The worst setup path runs from ``u_pilot.early_valid_reg`` to
+``u_group1.core_address[6]_reg`` through ``place22279`` (sg13g2_buf_1 driving
+350 fF) and ``u_group1._212_`` (270 fF), wires that the ECO routed again
+round the macros with Metal4 barred over them. The slew and capacitance
+misses and the hold misses are all on the BIST write data of the middle
+pair (``u_bist.bist_write_data[21]_reg/Q`` drives 564.3 fF against 300),
+whose nets the ECO's delay cells at the A_BIST_DIN pins sent round the
+channel. A second ECO round on these parasitics, with the delay cells of the
+BIST pins at the mouth buffers' inputs, is the next step, and was not run.
+``scan_in[2]``, ``[5]``, ``[6]`` and ``[7]`` now meet logic with no buffer,
+which the electrical check reports; the cause was not found in the time.
+
+The tracker's R path, the gain path and the grid stream no longer appear
+among the failing endpoints. Power windows from the workload on the final
+netlist and extracted parasitics at the typical corner (``make power``):
+idle 12.78% and one-branch 57.20% of full load (55.41 mW), and 95.36% of
+6,546 flip-flops behind clock gates. DRC and LVS were not run on flow-15.

@@ -50,3 +50,13 @@ flow-14,RTL frozen (as flow-12),3_place,-0.03,-0.03,n/a,n/a,n/a,1053602,placed w
 flow-14,RTL frozen (as flow-12),5_1_grt,-0.00,-0.00,-0.08,0,n/a,n/a,flip-flops kept in synthesis; buf_8 tree with 10 delay buffers removed; WNS TNS and hold after the tree; 60734 cells 843581 um2 synthesized
 flow-14,RTL frozen (as flow-12),5_route,-0.862,-39.42,-0.328,0,0,n/a,sign-off parasitics of the first route read in the ECO; 0 router violations and 0 antenna nets
 flow-14,RTL frozen (as flow-12),6_final,-0.715,-13.02,0.028,0,14,1149809,after the ECO and the mouth move; SIGNOFF FAIL; 14 router shorts and 87 antenna nets left (52 and 86 before the move); rtl crossings ir pass; 19 slew and 30 capacitance pins; drc and lvs not run
+flow-15-s13,tracker rebalanced,5_1_grt,n/a,n/a,n/a,n/a,n/a,n/a,trial: Metal4 barred over the macros in the main global route; stopped unconverged after about 160 iterations
+flow-15-s14,tracker and stream units rebalanced,5_1_grt,n/a,n/a,n/a,n/a,n/a,n/a,trial: held grid predictions; 113 tracker cells in the middle channel; 837 congested gcells at iteration 40; stopped
+flow-15-s16,as s14,5_1_grt,n/a,n/a,n/a,n/a,n/a,n/a,trial: tracker cells moved to the mouth and legalized back into the channel; 1338 congested gcells at iteration 40; stopped
+flow-15-s20,final,5_1_grt,0.172,0.00,0.042,0,n/a,n/a,trial: s19's placement with a tree built without spacing rules; 454 and 603 hold cells
+flow-15,final,3_place,-0.12,-0.68,n/a,n/a,n/a,1952018,s19; fitted wire models and a 0.3 ns placement margin; A_DOUT buffers at the pins; design area with the macros
+flow-15,final,4_cts,0.21,0.00,n/a,n/a,n/a,2004015,no hold repair in the tree stage
+flow-15,final,5_1_grt,0.20,0.00,0.035,0,n/a,2021562,setup repaired on the estimate (-0.624 to +0.198 ns); hold one corner at a time (418 and 691 delay cells); WNS and TNS of the stage report at slow; hold of the slow session
+flow-15,final,5_route,-0.449,-1.81,0.078,0,0,n/a,sign-off parasitics of the route read in the ECO's slow session; fast session hold -0.139 ns at 140 endpoints; detailed route 0 violations and 0 antenna nets after three antenna rounds (440 39 and 3 nets)
+flow-15,final,5_4_eco,-0.184,-0.18,n/a,0,0,n/a,the flow's own extraction after the ECO (310 cells added and 806 nets routed again); sign-off in runs/flow-15-closure.rst
+flow-15,final,6_final,-0.886,-2.28,-0.124,0,n/a,1130549,sign-off of s19 after its ECO (build/signoff/flow15); routing and antenna pass; 20 slew and 10 capacitance pins on BIST write nets; hold at 8 endpoints (fast); ir 0.17%; drc and lvs not run

@@ -189,25 +189,25 @@ function in ``model/test_model.py``, and flow runs by their record in
      - high
      - Wire models fitted to the extraction path by path (``flow/layer_rc.tcl``), a placement margin of 0.3 ns, setup repair at global route and hold repaired there one corner at a time.
      - correlation table and stage figures in ``runs/flow-15-closure.rst``
-     - the global-route estimate of the worst 200 paths reads 0.024 ns from the extraction on average; flow-15's global route reads +0.20 ns after repair
+     - open: flow-15's global route read +0.20 ns after repair and sign-off's extraction of its route -0.449 ns, closer than flow-14's gap of 0.85 ns; the ECO's rerouted BIST nets left -0.886 ns
    * - C2
      - The ECO destroyed every signal wire and routed the design again, which left 14 Metal4 shorts and 87 antenna nets on a route that had none.
      - high
      - The ECO changes only what it repairs (sizing first, then buffers and delay cells at the loads), locks the other cells, routes again only the nets whose pins changed, and repairs antennas in its route session.
      - ``make eco`` and sign-off's routing and antenna checks
-     - on flow-14's route it changed 2.34% of the nets and reached 0 router violations in eight iterations (``runs/flow-15-closure.rst``)
+     - passes on flow-15: the ECO routed about 1% of the nets again and ended with 0 router violations and 0 antenna nets, and sign-off's routing and antenna checks pass (``runs/flow-15-closure.rst``)
    * - C3
      - The tracker's R update ran a three-term difference, two adds, two compares and the clamp in one cycle, 0.715 ns short at sign-off, and eight more stages were under 0.3 ns in two runs.
      - high
      - R' is limited from the top bits of sums whose terms are registered two cycles ahead, the covariance products take their rounding in the multipliers' sums, the group choice has a copy per field, and the Doppler, slope and input stages are shortened. Latency, schedule and results are unchanged.
      - every bench run, mutants and coverage, and sign-off timing
-     - all bench runs pass; the stage changes and trials are in ``runs/flow-15-closure.rst``
+     - all bench runs pass, and none of the changed stages is among flow-15's failing endpoints; holding the grid stream's predictions was dropped, because it drew tracker cells into the middle channel (``runs/flow-15-closure.rst``)
    * - C4
      - A_DOUT met its 64 fF limit only through the ECO's buffers (F5).
      - medium
      - One buffer at every A_DOUT pin, in the row at the pin, placed and fixed before global placement (``flow/dout_buffers.tcl``).
      - sign-off capacitance at the macro pins
-     - the largest placed A_DOUT load fell from 54.3 to 9.5 fF in a trial on flow-14's netlist
+     - passes on flow-15: no A_DOUT pin is among sign-off's capacitance misses
    * - C5
      - The A_DOUT macro_pin entry claimed a unit error that only the flow platform's copy of the Liberty has.
      - low
@@ -219,13 +219,13 @@ function in ``model/test_model.py``, and flow runs by their record in
      - medium
      - Hold is repaired by one delay cell at each failing load, at global route and in the ECO, and no longer in the tree stage.
      - sign-off capacitance, hold buffers counted by stage in the run record
-     - flow-15's global route added 418 delay cells at slow and 691 at fast
+     - flow-15's global route added 418 delay cells at slow and 691 at fast, and its ECO 14 and 253; no hold buffer is among sign-off's capacitance misses
    * - C7
      - The ECO's separate antenna repair stopped with DRT-1231 at a diode beside a macro pin.
      - medium
      - Antennas are repaired in the ECO's route session, and new diodes stay two rows clear of the macros' pin edges.
      - sign-off antenna check
-     - see flow-15's run record
+     - passes on flow-15: three rounds in the ECO's route session (26, 3, 0 nets), sign-off's antenna check passes
    * - C8
      - The records, the README picture and the README's figures did not come from one signed-off layout.
      - medium

@@ -368,8 +368,8 @@ The worst setup path runs from ``u_pilot.early_valid_reg`` to
 ``u_group1.core_address[6]_reg`` through ``place22279`` (sg13g2_buf_1 driving
 350 fF) and ``u_group1._212_`` (270 fF), wires that the ECO routed again
 round the macros with Metal4 barred over them. The slew and capacitance
-misses and the hold misses are all on the BIST write data of the middle
-pair (``u_bist.bist_write_data[21]_reg/Q`` drives 564.3 fF against 300),
+misses (eight of the ten capacitance pins) and the hold misses are on the
+BIST write data of the middle pair (``u_bist.bist_write_data[21]_reg/Q`` drives 564.3 fF against 300),
 whose nets the ECO's delay cells at the A_BIST_DIN pins sent round the
 channel. A second ECO round on these parasitics, with the delay cells of the
 BIST pins at the mouth buffers' inputs, is the next step, and was not run.

@@ -33,7 +33,7 @@ The design is **not signed off**. See Status for what is open.
 | Global route | no overflow | no overflow after 19 extra iterations | flow-15 |
 | Setup, signed off | met at slow in both modes | -0.886 ns, 6 endpoints (route before the ECO: -0.449 ns) | flow-15 after its ECO, `signoff run` |
 | Hold, signed off | met at every corner | -0.124 ns at fast, 8 endpoints on BIST write pins | same |
-| Slew, capacitance, fanout | sign-off | 20 slew and 10 capacitance pins over at slow, all on BIST write nets; fanout met | same |
+| Slew, capacitance, fanout | sign-off | 20 slew and 10 capacitance pins over at slow, mostly on BIST write nets; fanout met | same |
 | Register equivalence with the RTL (`rtl`) | sign-off | pass | same |
 | Routing, antennas | sign-off | pass, 0 router violations and 0 antenna nets | same |
 | Grid, clocks, parasitics, crossings | sign-off | pass | same |

@@ -13,11 +13,16 @@ CHECKS_RUN = taskset -c $(CHECKS_CPUS) python3
 xcheck:
 	$(CHECKS_RUN) scripts/xcheck.py --build $(CHECKS_WORK)/xcheck
 
-# standard-cell power of the workload windows; set CHECKS_NETLIST and
-# CHECKS_SPEF to the routed netlist and its parasitics once they exist
+# standard-cell power of the workload windows by group, and the macros apart
+# CHECKS_NETLIST and CHECKS_SPEF name the routed netlist and its parasitics.
+# POWER_OPTIONS=--keep-vcd keeps the dumps, and a later run with
+# POWER_OPTIONS=--reuse analyses them again without simulating.
+POWER_OPTIONS ?=
+
 power:
 	$(CHECKS_RUN) scripts/power_windows.py --netlist $(CHECKS_NETLIST) --sdc $(CHECKS_SDC) \
-	  $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --corner $(CHECKS_CORNER) --build $(CHECKS_WORK)/power
+	  $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --corner $(CHECKS_CORNER) --build $(CHECKS_WORK)/power \
+	  $(POWER_OPTIONS)
 
 # share of flip-flops behind clock gates
 gated:

@@ -21,14 +21,13 @@ puts "POWER TABLE BEGIN"
 report_power -digits 6
 puts "POWER TABLE END"
 
-# The instances that draw most, on request. This build of OpenROAD lacks the
-# command behind report_power -highest_power_instances, so they are ranked here.
-if { [info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) > 0 } {
-  set scene [sta::cmd_scene]
-  set ranked {}
-  foreach inst [get_cells *] {
-    lappend ranked [list [lindex [sta::instance_power $inst $scene] 3] $inst]
-  }
-  set highest [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr { $::env(POWER_INSTANCES) - 1 }]]
-  report_power -instances [lmap entry $highest { lindex $entry 1 }] -digits 6
+# every leaf instance's power, which the caller sorts into its groups
+set scene [sta::cmd_scene]
+set table [open $::env(POWER_TABLE) w]
+puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+foreach inst [sta::network_leaf_instances] {
+  set power [sta::instance_power $inst $scene]
+  puts $table [join [list [get_full_name $inst] [get_property $inst ref_name] {*}[lmap value $power { format %.9e $value }]] \t]
 }
+close $table
+puts "POWER FINISHED"

@@ -879,6 +879,10 @@ its flip-flops are not scanned.
      - status request
      - hclk
      - ``hresetn``
+   * - ``u_regs/u_core_reset_sync``
+     - core reset
+     - hclk
+     - none
    * - ``u_regs/u_core/u_sender_down_sync``
      - fabric end down flag
      - clk
@@ -1224,8 +1228,8 @@ The tracker and the Doppler estimator sit east of the column between the three
 channel mouths. The slope normalizer, interpolator and ICI canceller follow
 eastward below the keep-out, and the output pins are on the east edge below
 it. The FFT pins are on the west edge in the strip below the column, so no
-input wire uses a channel. The BIST pins are on the south edge just east of
-the column, and the AHB, interrupt, scan and test pins and hclk and hresetn
+input wire uses a channel. The BIST pins are on the south edge about 400 um
+east of the column, and the AHB, interrupt, scan and test pins and hclk and hresetn
 are on the south edge east of them. clk and rst_n are on the north edge beside
 the keep-out. The integration notes list the pins by edge and layer.
 

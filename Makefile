@@ -36,6 +36,17 @@ cts: place
 
 grt: cts $(FLOW_RESULTS)/5_1_grt.odb
 
+# The project's own stages rerun when a script's content changes, not its
+# date, since a build folder often outlives the checkout that made it. Each
+# script has a stamp that is rewritten only when its hash changes.
+STAMPS = $(CURDIR)/build/stamps
+stamps = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+.PHONY: FORCE
+FORCE:
+
 # Global route with setup repair on its estimate, then hold repair one corner
 # at a time, each in its own session
 GRT_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_1_grt.log
@@ -45,8 +56,8 @@ GRT_SETUP_MARGIN ?= 0.2
 GRT_ENV = RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) FLOW_SDC=$(CURDIR)/constraints/scorpius_ce_func.sdc \
   GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) HOLD_SLACK_MARGIN=0.05 \
   SDC_TEST_CONTROLS=free
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl flow/grt_hold.tcl flow/fastroute.tcl \
-  flow/layer_rc.tcl flow/load_corners.tcl flow/eco_limits.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call stamps,flow/global_route.tcl flow/grt_hold.tcl \
+  flow/fastroute.tcl flow/layer_rc.tcl flow/load_corners.tcl flow/eco_limits.tcl)
 	mkdir -p $(dir $(GRT_LOG))
 	$(GRT_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(GRT_LOG)
 	test -s $@
@@ -73,7 +84,7 @@ route: grt
 GLOBAL_ROUTE_ARGS ?= -congestion_iterations 100 -congestion_report_iter_step 20 -allow_congestion -verbose
 ECO_SETUP_MARGIN ?= 0.10
 ECO_HOLD_MARGIN ?= 0.05
-eco: route $(FLOW_RESULTS)/5_4_eco.odb
+eco: route $(FLOW_RESULTS)/$(ECO_STAGE).odb
 
 # The ECO repairs against sign-off's parasitics where ECO_SPEF_DIR names a
 # sign-off run's folder, otherwise against the flow's own extraction, which
@@ -84,17 +95,21 @@ eco: route $(FLOW_RESULTS)/5_4_eco.odb
 ECO_SPEF_DIR ?=
 ECO_SPEF_SLOW = $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/slow_1p08V_125C.spef,$(FLOW_REPORTS)/5_3_fillcell.spef)
 ECO_SPEF_FAST = $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/fast_1p32V_m40C.spef,$(FLOW_REPORTS)/5_3_fillcell.spef)
-ECO_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_4_eco.log
-ECO_ROUTE_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/5_4_eco_route.log
-# a second round starts from the first one's database (ECO_START)
+ECO_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/$(ECO_STAGE).log
+ECO_ROUTE_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/scorpius_ce/$(FLOW_VARIANT)/$(ECO_STAGE)_route.log
+# A second round (ECO_STAGE=5_5_eco) starts from the first one's finished
+# database (ECO_START) and keeps its files and reports apart.
+ECO_STAGE ?= 5_4_eco
 ECO_START ?= $(FLOW_RESULTS)/5_3_fillcell.odb
+ECO_REPORTS = $(FLOW_REPORTS)/$(ECO_STAGE)
 # new cells stay two rows clear of the macros' pin edges
 ECO_PIN_BAND ?= 7.56
 ECO_ROUTE_ITERATIONS ?= 30
-ECO_ENV = ECO_REPORTS=$(FLOW_REPORTS) ECO_PIN_BAND=$(ECO_PIN_BAND) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+ECO_ENV = ECO_REPORTS=$(ECO_REPORTS) ECO_PIN_BAND=$(ECO_PIN_BAND) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
   SDC_TEST_CONTROLS=free
-$(FLOW_RESULTS)/5_4_eco_repaired.odb: $(ECO_START) flow/eco.tcl flow/eco_limits.tcl flow/extract.tcl flow/clock_fanout.tcl flow/fastroute.tcl
-	mkdir -p $(dir $(ECO_LOG))
+$(FLOW_RESULTS)/$(ECO_STAGE)_repaired.odb: $(ECO_START) $(call stamps,flow/eco.tcl flow/eco_limits.tcl flow/extract.tcl \
+  flow/clock_fanout.tcl flow/fastroute.tcl flow/eco_bands.tcl)
+	mkdir -p $(dir $(ECO_LOG)) $(ECO_REPORTS)
 	$(if $(ECO_SPEF_DIR),,EXTRACT_ODB=$< EXTRACT_SPEF=$(ECO_SPEF_SLOW) \
 	  $(OPENROAD) flow/extract.tcl > $(FLOW_REPORTS)/timing_5_3_fillcell.txt)
 	ECO_INPUT=$< ECO_OUTPUT=$(@:.odb=_slow.odb) LOAD_CORNER=slow $(ECO_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
@@ -106,15 +121,16 @@ $(FLOW_RESULTS)/5_4_eco_repaired.odb: $(ECO_START) flow/eco.tcl flow/eco_limits.
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOG:.log=_fast.log)
 	test -s $@
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco_repaired.odb flow/eco_reroute.tcl flow/eco_limits.tcl flow/fastroute.tcl
+$(FLOW_RESULTS)/$(ECO_STAGE).odb: $(FLOW_RESULTS)/$(ECO_STAGE)_repaired.odb $(call stamps,flow/eco_reroute.tcl flow/eco_limits.tcl \
+  flow/fastroute.tcl flow/eco_bands.tcl)
 	ECO_INPUT=$< ECO_OUTPUT=$@ $(ECO_ENV) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	  $(OPENROAD) flow/eco_reroute.tcl 2>&1 | tee $(ECO_ROUTE_LOG)
 	grep -E 'FLW-076[012]' $(ECO_LOG) $(ECO_LOG:.log=_fast.log)
 	grep 'FLW-0766' $(ECO_ROUTE_LOG) | grep -q ': 0 router violations, 0 antenna nets' || \
 	  { grep 'FLW-0766' $(ECO_ROUTE_LOG); mv $@ $(@:.odb=_failed.odb); exit 1; }
-	EXTRACT_ODB=$@ EXTRACT_SPEF=$(FLOW_REPORTS)/5_4_eco.spef \
-	  $(OPENROAD) flow/extract.tcl > $(FLOW_REPORTS)/timing_5_4_eco.txt
-	grep 'FLW-0770' $(FLOW_REPORTS)/timing_5_4_eco.txt
+	EXTRACT_ODB=$@ EXTRACT_SPEF=$(ECO_REPORTS)/$(ECO_STAGE).spef \
+	  $(OPENROAD) flow/extract.tcl > $(FLOW_REPORTS)/timing_$(ECO_STAGE).txt
+	grep 'FLW-0770' $(FLOW_REPORTS)/timing_$(ECO_STAGE).txt
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 finish: route

@@ -61,6 +61,7 @@ proc cell_states { } {
 # flow's layer adjustments it sent flow-14's ECO nets over the macros and
 # into the mouths' corners.
 source $::env(FLOW_DIR)/fastroute.tcl
+source $::env(FLOW_DIR)/eco_bands.tcl
 
 # The existing nets' guides hold the channels at the global router's
 # capacity, so it sends the ECO's new channel nets, routed after them, over
@@ -72,6 +73,36 @@ set_global_routing_layer_adjustment Metal3 0.0
 remove_fillers
 set before [cell_states]
 global_route -start_incremental -congestion_iterations 30 -allow_congestion
+
+# Scan stitching runs after the flow's port buffering, so a chain's first
+# flip-flop takes its scan_in port directly unless hold repair put a delay
+# cell there (flow-15: scan_in[2], [5], [6] and [7]). Each input port whose
+# net reaches anything but a buffer gets one beside the port.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { ![regexp {^sg13g2_(buf_\d+|dlygate\w+|antennanp)$} [$master getName]] } {
+      set bare 1
+    }
+  }
+  if { !$bare } {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax]) / double($dbu) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax]) / double($dbu) }]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+  incr port_buffers
+}
+utl::info FLW 789 "ECO: $port_buffers input ports given a buffer"
 
 # clock nets over the fanout or spread bounds
 source $::env(FLOW_DIR)/clock_fanout.tcl
@@ -183,6 +214,49 @@ dict for {name state} $before {
   }
 }
 
+# A touched net whose cells all stood there before, none moved by more than
+# two gcells, is routed again along its old path: it keeps the main route's
+# guides, with every gcell round its pins added on every signal layer. The
+# incremental global route counts the routed wires round it as full and sent
+# such nets round the column (flow-15, and trials s21 and s22 of flow-16:
+# net22279 from 856 to 1,733 um for resized loads). Nets with a new cell take
+# the global router's guides, since a new cell's pins need not touch the old
+# path (trial s24 stopped with DRT-0218 on two clock nets that were split).
+set gcell [expr { round(7.2 * $dbu) }]
+set reach [expr { 2 * $gcell }]
+set old_paths [dict create]
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net getWire] eq "NULL" } {
+    continue
+  }
+  set kept 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![dict exists $before [$inst getName]] } {
+      set kept 0
+      break
+    }
+    lassign [lindex [dict get $before [$inst getName]] 1] old_x old_y
+    lassign [$inst getLocation] x y
+    if { abs($x - $old_x) > $reach || abs($y - $old_y) > $reach } {
+      set kept 0
+      break
+    }
+  }
+  if { !$kept } {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  }
+  if { [llength $guides] > 0 } {
+    dict set old_paths $name $guides
+  }
+}
+
 # wires of the touched nets only
 set rerouted 0
 dict for {name flag} $touched {
@@ -207,11 +281,39 @@ utl::info FLW 762 [format "ECO nets: %d of %d signal nets routed again (%.2f%%)"
 
 global_route -end_incremental -congestion_iterations 30 -allow_congestion
 
+# old paths back, with the gcells round the pins
+set signal_layers [lmap name {Metal1 Metal2 Metal3 Metal4 Metal5} { [ord::get_db_tech] findLayer $name }]
+dict for {name guides} $old_paths {
+  set net [$block findNet $name]
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer box
+    set rect [odb::Rect]
+    $rect init {*}$box
+    odb::dbGuide_create $net $layer $via_layer $rect 0
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x0 [expr { (int([$box xMin] / $gcell) - 1) * $gcell }]
+    set y0 [expr { (int([$box yMin] / $gcell) - 1) * $gcell }]
+    set x1 [expr { (int([$box xMax] / $gcell) + 2) * $gcell }]
+    set y1 [expr { (int([$box yMax] / $gcell) + 2) * $gcell }]
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    foreach layer $signal_layers {
+      set index [lsearch $signal_layers $layer]
+      set above [lindex $signal_layers [expr { min($index + 1, [llength $signal_layers] - 1) }]]
+      odb::dbGuide_create $net $layer $above $rect 0
+    }
+  }
+}
+utl::info FLW 790 "ECO nets: [dict size $old_paths] routed again along their old guides"
+
 # A net whose guides still cross a macro's blocked Metal2 or Metal3 gets
-# guides of its own: every gcell of its pins' box, widened by two gcells,
-# that does not lie wholly on a macro, on every signal layer. The detailed
-# router finds the channel's tracks there, where from the global router's
-# guides it left Metal4 shorts with the macros' supply stripes.
+# guides of its own over every gcell of its pins' box, widened by two gcells:
+# every signal layer off the macros, and Metal4 and Metal5 over them. From the
+# global router's guides the detailed router left Metal4 shorts with the
+# macros' supply stripes (flow-14).
 proc inside_macro { box macros } {
   foreach macro $macros {
     if { [lindex $box 0] >= [$macro xMin] && [lindex $box 2] <= [$macro xMax] \
@@ -222,12 +324,12 @@ proc inside_macro { box macros } {
   return 0
 }
 
-set gcell [expr { round(7.2 * $dbu) }]
-set signal_layers [lmap name {Metal1 Metal2 Metal3 Metal4 Metal5} { [ord::get_db_tech] findLayer $name }]
+set metal4 [lindex $signal_layers 3]
+set metal5 [lindex $signal_layers 4]
 set guided 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
-  if { $net eq "NULL" || [$net getWire] ne "NULL" } {
+  if { $net eq "NULL" || [$net getWire] ne "NULL" || [dict exists $old_paths $name] } {
     continue
   }
   set crossing 0
@@ -257,13 +359,17 @@ foreach name [dict keys $touched] {
   for { set x $x0 } { $x < $x1 } { incr x $gcell } {
     for { set y $y0 } { $y < $y1 } { incr y $gcell } {
       set tile [list $x $y [expr { $x + $gcell }] [expr { $y + $gcell }]]
-      if { [inside_macro $tile $macro_boxes] } {
-        continue
-      }
       set rect [odb::Rect]
       $rect init {*}$tile
-      foreach layer $signal_layers below [concat [lrange $signal_layers 1 end] [list [lindex $signal_layers end]]] {
-        odb::dbGuide_create $net $layer $below $rect 0
+      if { [inside_macro $tile $macro_boxes] } {
+        set layers [list $metal4 $metal5]
+      } else {
+        set layers $signal_layers
+      }
+      foreach layer $layers {
+        set index [lsearch $signal_layers $layer]
+        set above [lindex $signal_layers [expr { min($index + 1, [llength $signal_layers] - 1) }]]
+        odb::dbGuide_create $net $layer $above $rect 0
       }
     }
   }

@@ -3,6 +3,7 @@
 # round's diodes are legalized off the macros' pin edges and routed at once.
 read_db $::env(ECO_INPUT)
 source $::env(FLOW_DIR)/fastroute.tcl
+source $::env(FLOW_DIR)/eco_bands.tcl
 source $::env(FLOW_DIR)/eco_limits.tcl
 set block [ord::get_db_block]
 
@@ -35,28 +36,30 @@ foreach net [$block getNets] {
 }
 utl::info FLW 767 "ECO route: non-default rules taken off $rules clock nets"
 
-# The macros' Metal4 is their supply stripes, full height at an 11.24 um
-# pitch, and the flow's route has no signal wire there. Left open, the ECO's
-# route of new channel nets ran Metal4 jogs over the macros' pin edges, and
-# 48 shorts with the stripes stayed from the tenth iteration on. The cover
-# holds for this session only.
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-set covers {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    lappend covers [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
+# The route runs first with the macros' Metal4 open, as in the main route.
+# Where it leaves violations, the bands at the macros' pin edges get a Metal4
+# cover for the rest of this session and the route runs again: flow-14's ECO
+# left 34 shorts with the VDD! stripes there. A cover over each whole macro
+# (flow-15) sent rerouted nets round the column instead.
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
 set violations [route_violations $::env(ECO_REPORTS)/eco_route_drc.rpt]
 utl::info FLW 763 "ECO route: $violations router violations"
+set covers {}
+if { $violations > 0 } {
+  set metal4 [[ord::get_db_tech] findLayer Metal4]
+  foreach band [macro_pin_edge_bands $::macro_metal4_band] {
+    lappend covers [odb::dbObstruction_create $block $metal4 {*}$band]
+  }
+  detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc_covered.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+  set violations [route_violations $::env(ECO_REPORTS)/eco_route_drc_covered.rpt]
+  utl::info FLW 769 "ECO route with the pin-edge bands covered: $violations router violations"
+}
 write_db [file rootname $::env(ECO_OUTPUT)]_routed.odb
 
 set diodes 0
-for { set round 1 } { $round <= 4 } { incr round } {
+for { set round 1 } { $round <= 6 } { incr round } {
   set antennas [check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas_$round.log]
   utl::info FLW 764 "ECO antennas, round $round: $antennas nets"
   if { $antennas == 0 } {

@@ -179,3 +179,23 @@ reason = "htrans[1] alone tells an active transfer (NONSEQ, SEQ) from IDLE and B
 what = "unread_input"
 names = ["ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the register map writes bits 0 to 8 only, the restart bit of CTRL being the highest, so write data above bit 8 is not stored"
+
+# Each macro's power at full load, one read and one write every nine cycles,
+# priced from the typical Liberty's energy per access by `make power`. The
+# drop analysis otherwise weighs the macros' access conditions as independent
+# and counts about a fifth of it.
+[power]
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 2.0
+
+# hand-off views, committed as the last full run wrote them
+[[rebuilt]]
+committed = "views/scorpius_ce.lef"
+built = "build/flow/views/scorpius_ce.lef"
+
+[[rebuilt]]
+committed = "views/scorpius_ce_*.lib"
+built = "build/flow/views/scorpius_ce_*.lib"
+
+[[rebuilt]]
+committed = "views/scorpius_ce_*.sdc"
+built = "build/flow/views/scorpius_ce_*.sdc"

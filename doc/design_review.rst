@@ -189,13 +189,13 @@ function in ``model/test_model.py``, and flow runs by their record in
      - high
      - Wire models fitted to the extraction path by path (``flow/layer_rc.tcl``), a placement margin of 0.3 ns, setup repair at global route and hold repaired there one corner at a time.
      - correlation table and stage figures in ``runs/flow-15-closure.rst``
-     - open: flow-15's global route read +0.20 ns after repair and sign-off's extraction of its route -0.449 ns, closer than flow-14's gap of 0.85 ns; the ECO's rerouted BIST nets left -0.886 ns
+     - setup met: flow-15's global route read +0.20 ns after repair and sign-off's extraction of its route -0.449 ns, closer than flow-14's gap of 0.85 ns, and flow-16's ECO on that route meets setup at sign-off; hold misses of up to 0.090 ns at fast remain at BIST write pins (``runs/flow-16-eco-routes.rst``)
    * - C2
      - The ECO destroyed every signal wire and routed the design again, which left 14 Metal4 shorts and 87 antenna nets on a route that had none.
      - high
      - The ECO changes only what it repairs (sizing first, then buffers and delay cells at the loads), locks the other cells, routes again only the nets whose pins changed, and repairs antennas in its route session.
      - ``make eco`` and sign-off's routing and antenna checks
-     - passes on flow-15: the ECO routed about 1% of the nets again and ended with 0 router violations and 0 antenna nets, and sign-off's routing and antenna checks pass (``runs/flow-15-closure.rst``)
+     - passes on flow-15 and flow-16: the ECO routes about 1% of the nets again and ends with 0 router violations and 0 antenna nets. flow-15's rerouted nets went round the column's west end, and flow-16 routes a changed net without new cells along its old path (``runs/flow-16-eco-routes.rst``)
    * - C3
      - The tracker's R update ran a three-term difference, two adds, two compares and the clamp in one cycle, 0.715 ns short at sign-off, and eight more stages were under 0.3 ns in two runs.
      - high
@@ -219,7 +219,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - medium
      - Hold is repaired by one delay cell at each failing load, at global route and in the ECO, and no longer in the tree stage.
      - sign-off capacitance, hold buffers counted by stage in the run record
-     - flow-15's global route added 418 delay cells at slow and 691 at fast, and its ECO 14 and 253; no hold buffer is among sign-off's capacitance misses
+     - flow-15's global route added 418 delay cells at slow and 691 at fast, and flow-16's ECO 14 and 255; no hold buffer is among sign-off's capacitance misses
    * - C7
      - The ECO's separate antenna repair stopped with DRT-1231 at a diode beside a macro pin.
      - medium

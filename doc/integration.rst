@@ -5,8 +5,10 @@ Scorpius-CE is delivered as one hard block, ``scorpius_ce``, for the
 demodulator's top level. These notes give what chip integration needs beyond
 the interface description: the outline and the PLL keep-out, the pins, the
 clocks and resets, the port budgets, the power grid and its IR drop, the
-power figures, the views, BIST and scan. Every figure below is read from
-flow-15's final routed database and its reports unless another run is named.
+power figures, the views, BIST and scan. The outline, pins, grid and scan
+figures are read from flow-15's final routed database, whose floorplan,
+pins, grid and chains flow-16 keeps, and the drop and power figures come
+from flow-16.
 
 Outline
 -------
@@ -486,42 +488,66 @@ Power
 -----
 
 The power figures are the standard cells' power in the three windows of the
-testbench's workload run, simulated on flow-15's final netlist and read with
+testbench's workload run, simulated on flow-16's final netlist and read with
 its extracted parasitics at the typical corner (typ_1p20V_25C) by
 ``make power``. Full load is two-branch 2K with every burst at the minimum
-gap, one-branch 2K has one burst where full load has two, and idle has the
-clocks running with no bursts and no bus traffic. The macros' own power is not
-part of the targets and is listed apart.
+gap (1,247 to 118,412 ns), one-branch 2K has one burst where full load has
+two (to 235,578 ns), and idle has the clocks running with no bursts and no
+bus traffic (to 286,638 ns). The activity comes from a simulation without
+cell delays, so glitch power is not counted.
 
-.. list-table::
+.. list-table:: Standard-cell power of each window by group (mW)
    :header-rows: 1
 
    * - Window
-     - Standard cells (mW)
+     - Clock tree
+     - Gated flip-flops
+     - Ungated flip-flops
+     - Combinational
+     - Hold buffers
+     - Total
      - Share of full load
-     - Specification's limit
-     - Macros (mW)
    * - full load
-     - 55.41
+     - 17.36
+     - 21.81
+     - 1.71
+     - 14.26
+     - 0.25
+     - 55.39
      - 100%
-     -
-     - 2.63
    * - one-branch 2K
-     - 31.69
-     - 57.20%
-     - at most 60%
-     - 0.78
+     - 11.33
+     - 11.49
+     - 1.53
+     - 7.21
+     - 0.13
+     - 31.68
+     - 57.19%
    * - idle
-     - 7.08
-     - 12.78%
-     - at most 15%
+     - 5.28
+     - 0.34
+     - 1.45
+     - 0.01
      - 0.00
+     - 7.07
+     - 12.77%
 
-``make gated`` on the same netlist counts 6,242 of 6,546 flip-flops, 95.36%,
-behind 128 clock gates, against the specification's limit of at least 90%.
-The activity comes from a simulation without cell delays, so glitch power is
-not counted. The power report that ``make power`` writes breaks each window
-down by group.
+The specification's limits are idle at most 15% and one-branch 2K at most
+60% of full load. The clock tree is every cell that a clock reaches from its
+port other than a flip-flop, clock gates included, and the hold buffers are
+the 1,378 delay cells named hold_load_N. ``make gated`` on the same netlist
+counts 6,242 of 6,546 flip-flops, 95.36%, behind 128 clock gates, against the
+limit of at least 90%.
+
+The macros are not part of the targets. Priced from the typical Liberty's
+energy for each read, write and idle clock edge at the accesses counted in
+the run, one read and one write per macro every nine cycles at full load,
+the six macros add about 11.93 mW at full load, 5.97 mW in one-branch 2K
+and 2 uW of leakage at idle. These are estimates from the Liberty's scalar
+energies. OpenSTA's own macro figure is lower (2.63 mW at full load),
+because it weighs each access condition by its pins' duty as if they were
+independent. Sign-off's power check adds 2.0 mW for each macro to its own
+figure and to the drop analysis.
 
 Views
 -----

@@ -66,7 +66,8 @@ check-views:
 	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) "$(VIEWS_LIBS_$(corner))")
 
 # Full sign-off from the checkout: the flow to GDS, a timing ECO on
-# sign-off's parasitics of the routed design, the finishing steps again, the
+# sign-off's parasitics of the routed design, a second round on sign-off's
+# parasitics of the first one's result, the finishing steps after each, the
 # views, the sign-off command and the project's own checks. The parasitics
 # check of the first pass may fail; only its files are used.
 SIGNOFF_OUT ?= build/signoff/scorpius_ce
@@ -87,6 +88,11 @@ signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory eco-parasitics
 	$(MAKE) --no-print-directory eco ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS_OUT)/parasitics
+	$(MAKE) --no-print-directory finish
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_4_eco_final.odb
+	$(MAKE) --no-print-directory eco-parasitics ECO_PARASITICS_OUT=$(ECO_PARASITICS_OUT)_2
+	$(MAKE) --no-print-directory eco ECO_STAGE=5_5_eco ECO_START=$(FLOW_RESULTS)/5_4_eco_final.odb \
+	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS_OUT)_2/parasitics
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff-checks

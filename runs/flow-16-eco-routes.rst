@@ -74,3 +74,123 @@ open, as in the main route, and the bands at the pin edges get a Metal4
 cover only if the first detailed route leaves violations, for a second route
 in the same session. The port buffers go in after the snapshot. The antenna
 loop may run six rounds, since ``s21`` needed all four (27, 3, 4 and 3 nets).
+
+Trial s22: Metal4 open, die-edge strips closed
+----------------------------------------------
+
+With Metal4 open over the macros and the strips closed to the global
+router, the detailed route of the ECO's nets ended with 0 violations, so the
+fallback cover was not needed. The global router still guided ``net22279``
+and ``_04907_`` to x = 0, into the closed strip: in the incremental route
+the wires of the main route round these nets count as full, and with
+``-allow_congestion`` the router accepts overflow in the strip rather than
+none of the other paths. ``net22279`` stayed at 1,733 um and
+``bist_write_data[32]`` at 4,399 um. Sign-off (``build/signoff/s22_timing``)
+read setup -0.358 ns at 6 endpoints, hold -0.077 ns at fast, 17 slew and
+9 capacitance pins, and no open net.
+
+Trial s23: changed nets on their old paths
+------------------------------------------
+
+A net whose cells all stood there before the ECO, none moved by more than
+two gcells, is now routed again along its old path: it keeps the main
+route's guides, and every gcell round its pins is added on every signal
+layer. Nets with a new cell on them keep the global router's guides. The
+slow session routed 214 of its 373 changed nets on their old guides. The
+fast session's 445 nets all carry a new delay cell, so none of them did::
+
+   [INFO FLW-0761] ECO cells: 61 added, 74 resized, 44 moved, 271 with pins swapped, 0 removed
+   [INFO FLW-0762] ECO nets: 373 of 77958 signal nets routed again (0.48%)
+   [INFO FLW-0790] ECO nets: 214 routed again along their old guides
+   [INFO FLW-0761] ECO cells: 255 added, 0 resized, 0 moved, 84 with pins swapped, 0 removed
+   [INFO FLW-0762] ECO nets: 445 of 78213 signal nets routed again (0.57%)
+   [INFO FLW-0766] ECO route: 0 router violations, 0 antenna nets, 74 diodes added
+
+.. list-table:: Wire lengths (um)
+   :header-rows: 1
+
+   * - Net
+     - Before the ECO
+     - flow-15
+     - s22
+     - s23
+   * - ``net22279``
+     - 856
+     - 1,741
+     - 1,733
+     - 860
+   * - ``_04907_``
+     - 736
+     - 1,423
+     - 1,424
+     - 704
+   * - ``bist_write_data[32]``
+     - 2,205
+     - 1,523
+     - 4,399
+     - 2,196
+   * - ``bist_write_data[21]``
+     - 1,344
+     - 2,769
+     - 2,759
+     - 2,793
+
+``bist_write_data[21]`` and ``[14]`` still run round the column's west end in
+``s23``, because the fast session put a hold delay cell on each, which gives
+the net a new cell and so the global router's guides.
+
+Trial s24 also kept nets with new cells that lie within two gcells of the
+old path, and added their pins' gcells to the old guides. Its detailed route
+stopped at once with ``DRT-0218 Guide is not connected to design`` on two
+clock nets (``clknet_3_1_0_hclk_regs``, ``clknet_3_1_0_u_interp.clock_window``)
+that the ECO had split: a new buffer inside the old path's box need not touch
+its guides. The rule went back to ``s23``'s.
+
+Results
+-------
+
+Sign-off of each trial's final database, timing and electrical checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - flow-15
+     - s21
+     - s22
+     - s23
+   * - setup, slow, func
+     - -0.886 ns, 6 endpoints
+     - -0.828 ns, 6
+     - -0.358 ns, 6
+     - met
+   * - hold, fast
+     - -0.124 ns, 8 endpoints
+     - -0.089 ns, 10
+     - -0.077 ns, 4
+     - -0.090 ns, 6
+   * - slew and capacitance pins, slow
+     - 20 and 10
+     - 16 and 10
+     - 17 and 9
+     - 11 and 11
+   * - ports without a buffer
+     - 4
+     - 0 (3 nets open)
+     - 0
+     - 0
+   * - the flow's own extraction, setup
+     - -0.184 ns
+     - -0.132 ns
+     - +0.294 ns
+     - +0.347 ns
+
+``s23`` is flow-16's result and the database of the hand-off views. Its
+hold misses are all at A_BIST_DIN pins of the middle pair, on nets without a
+delay cell. The ECO's fast session read them at +0.05 ns or better on the
+parasitics of the route before the ECO, after its slow session had sized the
+BIST write registers up (sg13g2_sdfrbpq_1 to _2) for capacitance. Sign-off
+reads them up to 0.14 ns lower on the new route with the stronger drivers. The slew and
+capacitance misses are the BIST write nets that the fast session's delay
+cells sent round the column. A second ECO round on sign-off's parasitics of
+``s23`` would see both, and was not run in the time.

@@ -60,3 +60,7 @@ flow-15,final,5_1_grt,0.20,0.00,0.035,0,n/a,2021562,setup repaired on the estima
 flow-15,final,5_route,-0.449,-1.81,0.078,0,0,n/a,sign-off parasitics of the route read in the ECO's slow session; fast session hold -0.139 ns at 140 endpoints; detailed route 0 violations and 0 antenna nets after three antenna rounds (440 39 and 3 nets)
 flow-15,final,5_4_eco,-0.184,-0.18,n/a,0,0,n/a,the flow's own extraction after the ECO (310 cells added and 806 nets routed again); sign-off in runs/flow-15-closure.rst
 flow-15,final,6_final,-0.886,-2.28,-0.124,0,n/a,1130549,sign-off of s19 after its ECO (build/signoff/flow15); routing and antenna pass; 20 slew and 10 capacitance pins on BIST write nets; hold at 8 endpoints (fast); ir 0.17%; drc and lvs not run
+flow-16,final,6_final,-0.828,-2.15,-0.089,0,n/a,n/a,s21: flow-15's route with Metal4 barred only at the macros' pin edges and port buffers; rerouted nets still round the column's west end; 3 nets open (port buffers before the change snapshot); build/signoff/s21_timing
+flow-16,final,6_final,-0.358,-1.28,-0.077,0,n/a,n/a,s22: Metal4 open and die-edge strips closed to the ECO's global route; 0 router violations without the fallback cover; nets still guided into the strip; build/signoff/s22_timing
+flow-16,final,5_4_eco,n/a,n/a,n/a,n/a,n/a,n/a,s24 failed: nets with new cells kept on old guides; DRT-0218 on two split clock nets; rule reverted
+flow-16,final,5_4_eco,0.347,0.00,n/a,0,0,n/a,s23: changed nets without new cells routed on their old guides (214 of 373); the flow's own extraction

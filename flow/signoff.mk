@@ -66,9 +66,9 @@ check-views:
 	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) "$(VIEWS_LIBS_$(corner))")
 
 # Full sign-off from the checkout: the flow to GDS, a timing ECO on
-# sign-off's parasitics of the routed design, a second round on sign-off's
-# parasitics of the first one's result, the finishing steps after each, the
-# views, the sign-off command and the project's own checks. The parasitics
+# sign-off's parasitics of the routed design, two more rounds each on
+# sign-off's parasitics of the round before, the finishing steps after each,
+# the views, the sign-off command and the project's own checks. The parasitics
 # check of the first pass may fail; only its files are used.
 SIGNOFF_OUT ?= build/signoff/scorpius_ce
 SIGNOFF_SUMMARY ?= build/signoff/summary.txt
@@ -82,6 +82,16 @@ ECO_PARASITICS_OUT = build/signoff/eco_parasitics
 
 .PHONY: signoff signoff-checks eco-parasitics
 
+# a later ECO round: from the finished database of the round before, on
+# sign-off's parasitics of it
+define eco_round
+cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/$(1)_final.odb
+	$(MAKE) --no-print-directory eco-parasitics ECO_PARASITICS_OUT=$(ECO_PARASITICS_OUT)_$(3)
+	$(MAKE) --no-print-directory eco ECO_STAGE=$(2) ECO_START=$(FLOW_RESULTS)/$(1)_final.odb \
+	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS_OUT)_$(3)/parasitics
+	$(MAKE) --no-print-directory finish
+endef
+
 signoff:
 	rm -f $(SIGNOFF_SUMMARY)
 	$(MAKE) --no-print-directory route
@@ -89,11 +99,8 @@ signoff:
 	$(MAKE) --no-print-directory eco-parasitics
 	$(MAKE) --no-print-directory eco ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS_OUT)/parasitics
 	$(MAKE) --no-print-directory finish
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_4_eco_final.odb
-	$(MAKE) --no-print-directory eco-parasitics ECO_PARASITICS_OUT=$(ECO_PARASITICS_OUT)_2
-	$(MAKE) --no-print-directory eco ECO_STAGE=5_5_eco ECO_START=$(FLOW_RESULTS)/5_4_eco_final.odb \
-	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS_OUT)_2/parasitics
-	$(MAKE) --no-print-directory finish
+	$(call eco_round,5_4_eco,5_5_eco,2)
+	$(call eco_round,5_5_eco,5_6_eco,3)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff-checks
 

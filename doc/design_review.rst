@@ -165,7 +165,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - medium
      - None beyond the partial blockage. In the first column placement the capture registers sat a median of 175 um and at most 489 um from their pins, and repair buffers only the few over the limit.
      - sign-off slew and capacitance at A_DOUT, and timing of the read path
-     - open: sign-off of flow-14 after its ECO finds one A_DOUT pin at 74.5 fF against 64 fF at typical (flow-13: up to 134 fF), since the ECO buffers the pins over their limit. Moving the read-data registers and BIST gates beside their pins took two wires per read bit through each mouth and congested the global route (``runs/flow-14-clock-tree-and-synthesis.rst``)
+     - closed by C4: a buffer at every A_DOUT pin, fixed before global placement; no A_DOUT pin is among sign-off's misses on flow-15 or flow-16. On flow-14 one pin read 74.5 fF against 64 fF, and moving the read-data registers and BIST gates beside their pins had congested the global route (``runs/flow-14-clock-tree-and-synthesis.rst``)
    * - F6
      - A gap between pairs of 3.78 to 7.56 um can hold a row, whose cells reach a mouth only through a narrow passage.
      - low
@@ -189,7 +189,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - high
      - Wire models fitted to the extraction path by path (``flow/layer_rc.tcl``), a placement margin of 0.3 ns, setup repair at global route and hold repaired there one corner at a time.
      - correlation table and stage figures in ``runs/flow-15-closure.rst``
-     - setup met: flow-15's global route read +0.20 ns after repair and sign-off's extraction of its route -0.449 ns, closer than flow-14's gap of 0.85 ns, and flow-16's ECO on that route meets setup at sign-off; hold misses of up to 0.090 ns at fast remain at BIST write pins (``runs/flow-16-eco-routes.rst``)
+     - passes on flow-16: flow-15's global route read +0.20 ns after repair and sign-off's extraction of its route -0.449 ns, closer than flow-14's gap of 0.85 ns, and flow-16's ECO on that route, in three rounds on sign-off's parasitics, meets setup (+0.104 ns) and hold (+0.050 ns) at sign-off (``runs/flow-16-eco-routes.rst``)
    * - C2
      - The ECO destroyed every signal wire and routed the design again, which left 14 Metal4 shorts and 87 antenna nets on a route that had none.
      - high
@@ -231,7 +231,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - medium
      - Each figure names its run, and runs/signoff.csv is written with ``--record`` from the passing layout.
      - sign-off record check
-     - open until a layout passes
+     - the README's figures and picture and ``runs/signoff.csv`` (written with ``--record``) come from flow-16's release run; the mutant bar is still missed, so that run is not a pass
    * - C9
      - The planned size of 31,000 cells stood beside a first synthesis of 61,349 cells at the smallest accepted TAPS.
      - low

@@ -477,12 +477,13 @@ leaves out the vias at any crossing, is not covered by the figure below.
      - 0.06% (0.73 mV)
      - (1730.84, 204.42)
 
-The drop is from the sign-off run of flow-15 on its final database (flow-15:
-RTL stages rebalanced, wire models fitted to the extraction, section Sign-off
-of the result), static, at 1.2 V, with the power of the whole workload run
-(37.1 mW). Full load draws about 1.6 times that power, so its drop would be
-about 0.3%, an estimate that was not run. The specification's limit of 3% per
-rail is the block's share, and the chip's own drop adds to it.
+The drop is from sign-off of flow-16's final database, static, at 1.2 V,
+with the power of the whole workload run (49.1 mW, of which 12 mW are the
+macros at their full-load estimate). flow-15's run without the macros'
+share gave the same 0.17%. Full load draws more than that average, so its
+drop would be somewhat higher, an estimate that was not run. The
+specification's limit of 3% per rail is the block's share, and the chip's
+own drop adds to it.
 
 Power
 -----
@@ -512,8 +513,8 @@ cell delays, so glitch power is not counted.
      - 21.81
      - 1.71
      - 14.26
-     - 0.25
-     - 55.39
+     - 0.26
+     - 55.40
      - 100%
    * - one-branch 2K
      - 11.33
@@ -521,10 +522,10 @@ cell delays, so glitch power is not counted.
      - 1.53
      - 7.21
      - 0.13
-     - 31.68
+     - 31.69
      - 57.19%
    * - idle
-     - 5.28
+     - 5.29
      - 0.34
      - 1.45
      - 0.01
@@ -535,7 +536,7 @@ cell delays, so glitch power is not counted.
 The specification's limits are idle at most 15% and one-branch 2K at most
 60% of full load. The clock tree is every cell that a clock reaches from its
 port other than a flip-flop, clock gates included, and the hold buffers are
-the 1,378 delay cells named hold_load_N. ``make gated`` on the same netlist
+the 1,485 delay cells named hold_load_N. ``make gated`` on the same netlist
 counts 6,242 of 6,546 flip-flops, 95.36%, behind 128 clock gates, against the
 limit of at least 90%.
 

@@ -185,12 +185,101 @@ Sign-off of each trial's final database, timing and electrical checks:
      - +0.294 ns
      - +0.347 ns
 
-``s23`` is flow-16's result and the database of the hand-off views. Its
-hold misses are all at A_BIST_DIN pins of the middle pair, on nets without a
+``s23``'s hold misses are all at A_BIST_DIN pins of the middle pair, on nets without a
 delay cell. The ECO's fast session read them at +0.05 ns or better on the
 parasitics of the route before the ECO, after its slow session had sized the
 BIST write registers up (sg13g2_sdfrbpq_1 to _2) for capacitance. Sign-off
 reads them up to 0.14 ns lower on the new route with the stronger drivers. The slew and
 capacitance misses are the BIST write nets that the fast session's delay
-cells sent round the column. A second ECO round on sign-off's parasitics of
-``s23`` would see both, and was not run in the time.
+cells sent round the column.
+
+Second round: s25
+-----------------
+
+``make signoff`` now runs a second ECO round (``ECO_STAGE=5_5_eco``) from
+the first round's finished database on sign-off's parasitics of it. On
+``s23`` (sign-off's parasitics from ``build/signoff/release_s23``) the round
+sized 11 drivers and buffered two nets for slew and capacitance, and put
+96 delay cells at the loads that read under the hold margin at fast::
+
+   [INFO FLW-0760] ECO before: setup 0.099 ns (0 endpoints), TNS 0.000 ns, hold 0.023 ns (0 endpoints), 11 slew and 11 capacitance violators
+   [INFO FLW-0761] ECO cells: 14 added, 13 resized, 7 moved, 57 with pins swapped, 0 removed
+   [INFO FLW-0762] ECO nets: 80 of 78227 signal nets routed again (0.10%)
+   [INFO FLW-0790] ECO nets: 49 routed again along their old guides
+   [INFO FLW-0761] ECO cells: 96 added, 0 resized, 0 moved, 27 with pins swapped, 0 removed
+   [INFO FLW-0762] ECO nets: 188 of 78323 signal nets routed again (0.24%)
+   [INFO FLW-0766] ECO route: 0 router violations, 0 antenna nets, 14 diodes added
+
+Sign-off of the result (``build/signoff/s25_timing``) passes every slew,
+capacitance, fanout and port-buffer item and setup in both modes
+(+0.104 ns at slow). One hold endpoint misses, by 3.4 ps at fast::
+
+   fail hold/func/fast_1p32V_m40C: -0.003418 ns (at least 0), u_bist.bist_write_data[33]_reg/Q to u_group1.u_covariance.u_macro/A_BIST_DIN[33]; 1 of 14037 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s23, one round
+     - s25, two rounds
+   * - setup, slow, func
+     - +0.099 ns
+     - +0.104 ns
+   * - hold, fast
+     - -0.090 ns, 6 endpoints
+     - -0.003 ns, 1 endpoint
+   * - slew and capacitance pins, slow
+     - 11 and 11
+     - 0 and 0
+   * - delay cells added by the ECO
+     - 269
+     - 370
+
+Third round: s26
+----------------
+
+A third round (``ECO_STAGE=5_6_eco``) on sign-off's parasitics of ``s25``
+(``build/signoff/s25_timing``) put seven delay cells in and routed 13 nets
+again::
+
+   [INFO FLW-0761] ECO cells: 1 added, 0 resized, 0 moved, 8 with pins swapped, 0 removed
+   [INFO FLW-0762] ECO nets: 2 of 78324 signal nets routed again (0.00%)
+   [INFO FLW-0761] ECO cells: 6 added, 0 resized, 0 moved, 4 with pins swapped, 0 removed
+   [INFO FLW-0762] ECO nets: 11 of 78330 signal nets routed again (0.01%)
+   [INFO FLW-0766] ECO route: 0 router violations, 0 antenna nets, 0 diodes added
+
+Sign-off of the result (``build/signoff/s26_timing``) passes setup, hold,
+slew, capacitance, fanout and the port buffers in both modes at every
+corner: setup +0.104 ns at slow and hold +0.050 ns at fast. ``make signoff``
+runs the three rounds. ``s26`` is flow-16's result and the database of the
+release and its views (``build/signoff/release_s26``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - flow-15
+     - s23, one round
+     - s25, two rounds
+     - s26, three rounds
+   * - setup, slow, func
+     - -0.886 ns
+     - +0.099 ns
+     - +0.104 ns
+     - +0.104 ns
+   * - hold, worst corner
+     - -0.124 ns
+     - -0.090 ns
+     - -0.003 ns
+     - +0.050 ns
+   * - slew and capacitance pins
+     - 20 and 10
+     - 11 and 11
+     - 0 and 0
+     - 0 and 0
+
+What was not checked: ``make signoff`` was not run from a clean checkout,
+so the three rounds ran here as separate make calls on copies of the
+variant (``s23``, ``s25``, ``s26``) rather than in one run, and the stages
+before the ECO are flow-15's. The release run leaves the kit's extra DRC
+rules out above 10,000 cells; they last ran on flow-15 and passed.

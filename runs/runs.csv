@@ -64,3 +64,6 @@ flow-16,final,6_final,-0.828,-2.15,-0.089,0,n/a,n/a,s21: flow-15's route with Me
 flow-16,final,6_final,-0.358,-1.28,-0.077,0,n/a,n/a,s22: Metal4 open and die-edge strips closed to the ECO's global route; 0 router violations without the fallback cover; nets still guided into the strip; build/signoff/s22_timing
 flow-16,final,5_4_eco,n/a,n/a,n/a,n/a,n/a,n/a,s24 failed: nets with new cells kept on old guides; DRT-0218 on two split clock nets; rule reverted
 flow-16,final,5_4_eco,0.347,0.00,n/a,0,0,n/a,s23: changed nets without new cells routed on their old guides (214 of 373); the flow's own extraction
+flow-16,final,6_final,0.099,0.00,-0.090,0,0,1130500,s23 one ECO round; release run build/signoff/release_s23 (drc main deck and lvs pass); 11 slew and 11 capacitance pins on BIST write nets
+flow-16,final,6_final,0.104,0.00,-0.003,0,0,n/a,s25 second ECO round on sign-off's parasitics of s23 (96 delay cells; 80 and 188 nets); slew and capacitance met; release run build/signoff/release_s25
+flow-16,final,6_final,0.104,0.00,0.050,0,0,1132310,s26 third ECO round (7 delay cells; 13 nets); timing and electrical pass; release run build/signoff/release_s26

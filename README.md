@@ -9,49 +9,56 @@ the equalizer exactly 32 cycles after it arrived. It is one flat block on IHP
 SG13G2 with a 117.5 MHz core clock, a 50 MHz AHB-Lite fabric clock and six
 512x64 single-port SRAMs.
 
-![Routed layout of run flow-15](doc/images/routed.png)
+![Routed layout of run flow-16](doc/images/routed.png)
 
-The picture is the routed design of run flow-15 after its ECO: the six
-macros as three pairs in one column on the west edge, each pair's channel
-wires leaving east through its mouth, the PLL keep-out at the north-east
-corner, and the standard cells east of the column.
+The picture is the routed design of run flow-16: the six macros as three
+pairs in one column on the west edge, each pair's channel wires leaving east
+through its mouth, the PLL keep-out at the north-east corner, and the
+standard cells east of the column.
 
-The design is **not signed off**. See Status for what is open.
+## Release 1.0
+
+This is Release 1.0 of the block, built from commit 236cc24. The block is
+released with one miss open and is **not signed off**: the release run of
+`signoff` on flow-16's database gives SIGNOFF FAIL, with 30 checks passed and only `mutants` failed, because 25 of 30
+mutants are caught where the bar asks for 26. Timing, electrical, layout,
+DRC, LVS and power pass. The miss stands in `signoff/pending` with its
+figure, and `doc/release.rst` records the release.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Function, bit-exact against the model | every bench run passes | 16 of 16 items pass, also on the final netlist (gatesim) | flow-15 `signoff run` (`build/signoff/flow15`) |
+| Function, bit-exact against the model | every bench run passes | 16 of 16 runs pass, also on the synthesized and final netlists (gatesim, 24 of 24) | flow-16 release run |
 | Throughput | one result per cycle over a burst | output_rate_pct 100 | same |
 | Latency | at most 32 cycles, fixed | latency_cycles 32, every carrier | same |
 | Coverage | 90% of lines and branches | pass | same |
 | Mutants | 85% of 30, and 70% of 20 in control | 25 of 30 (missed), 19 of 20 | same |
 | Negative rounding ties of K1 and K0 P01p | seen by the bench | both copies rounding toward zero fail | `make tie-check` |
-| Cells | about 61,000 planned (the requirements' 31,000, corrected at the first synthesis), 62,000 in the limits | 61,041 without ABC buffers (849,010 um2) | flow-15 synthesis |
-| Core clock, flow estimates, slow corner | 8.51 ns | placed -0.12 ns, after the tree +0.21 ns, global route +0.20 ns after repair | flow-15 |
-| Global route | no overflow | no overflow after 19 extra iterations | flow-15 |
-| Setup, signed off | met at slow in both modes | -0.886 ns, 6 endpoints (route before the ECO: -0.449 ns) | flow-15 after its ECO, `signoff run` |
-| Hold, signed off | met at every corner | -0.124 ns at fast, 8 endpoints on BIST write pins | same |
-| Slew, capacitance, fanout | sign-off | 20 slew and 10 capacitance pins over at slow, mostly on BIST write nets; fanout met | same |
-| Register equivalence with the RTL (`rtl`) | sign-off | pass | same |
-| Routing, antennas | sign-off | pass, 0 router violations and 0 antenna nets | same |
+| Cells | about 61,000 planned (the requirements' 31,000, corrected at the first synthesis), 62,000 in the limits | 61,041 without ABC buffers (849,010 um2) | flow-15 synthesis, which flow-16 keeps |
+| Setup, signed off | met at slow in both modes, 8.51 ns with 0.26 ns uncertainty and 5% derate | met, +0.104 ns | flow-16 release run (`build/signoff/release_s26`) |
+| Hold, signed off | met at every corner, 50 ps uncertainty | met, +0.050 ns at fast | same |
+| Slew, capacitance, fanout | sign-off | met at every corner; every port buffered | same |
+| Register equivalence with the RTL (`rtl`, `equiv`) | sign-off | pass | same |
+| Routing, antennas | no violation | pass, 0 router violations and 0 antenna nets | same |
 | Grid, clocks, parasitics, crossings | sign-off | pass | same |
-| Static IR drop | at most 3% per rail | 0.17% (2.0 mV) | same |
-| DRC, LVS | no violation | not run on flow-15; pass on flow-13's first ECO round and on signoff-01 | flow-13, signoff-01 |
+| Static IR drop | at most 3% per rail | 0.17% (2.02 mV) on VDD, 0.06% on VSS | same |
+| DRC, LVS | no violation | pass; the kit's extra DRC rules, which the release run leaves out above 10,000 cells, passed on flow-15 | same; flow-15 (`build/signoff/flow15_decks`) |
 | Outline | about 1.6:1, 52% starting utilization | die 2469.60 x 1546.02 um, core 2450.40 x 1530.90 um | RTL freeze |
-| Idle power | at most 15% of full load | 12.78%, 7.08 of 55.41 mW | `make power` on flow-15's final netlist, extracted, typical corner |
-| One-branch 2K power | at most 60% of full load | 57.20%, 31.69 mW | same |
+| Idle power | at most 15% of full load | 12.77%, 7.07 of 55.40 mW | `make power` on flow-16's final netlist, extracted, typical corner |
+| One-branch 2K power | at most 60% of full load | 57.19%, 31.69 mW | same |
 | Flip-flops behind clock gates | at least 90% | 95.36% of 6,546 | `make gated`, same netlist |
+| Scan shift through every chain | eight chains | pass, seven of 877 flip-flops on clk and one of 379 on hclk | `make scan-shift` on flow-16's final database |
+| Hand-off views | GDS, LEF, Liberty at slow and fast | GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of both modes; read back within 2% | `make views`, `make check-views` on flow-16 |
 
-The flow's estimates come from its own stage reports (`make flow-report`) at
-the slow corner with the wire models fitted to sign-off's extraction. The
-signed-off figures are from `signoff run` on flow-15's final database after
-its ECO, with sign-off's own extraction at three corners, all checks but
-DRC and LVS. The power windows come from the testbench's workload run on
-the same netlist with its extracted parasitics. The SRAMs' own power is
-left out, as the specification asks. Sign-off's own power figure is
-37.1 mW over the whole workload.
+The signed-off figures are from the release run of `signoff` on flow-16's
+final database (build variant `s26`), with sign-off's own extraction at
+three corners. The power windows come from the testbench's workload run on
+the same netlist with its extracted parasitics, standard cells only, as the
+specification asks. The six macros add an estimated 11.93 mW at full load,
+priced from their Liberty at the accesses counted in the run. Sign-off's own
+power figure, 49.1 mW, is the average over the whole workload run at
+the typical corner and includes 2.0 mW for each macro.
 
 ## RTL freeze
 
@@ -69,38 +76,36 @@ without changing latency, schedule or results (`runs/flow-15-closure.rst`).
 ## Status
 
 The specification, the model, the RTL at full size (TAPS = 3), the
-self-checking testbench, the unit benches, the constraints of both modes and
-the flow to GDS with a timing ECO on the routed database are in place. The
-bench passes bit-exactly in every run, on the RTL and on the final netlist.
+self-checking testbench, the unit benches, the constraints of both modes,
+the flow to GDS with a timing ECO on the routed database, and the hand-off
+views are in place. The bench passes bit-exactly in every run, on the RTL
+and on the final netlist.
 
-flow-15 rebuilt the design after a reading of flow-14's sign-off. The RTL
-changed where sign-off's setup slack was under 0.3 ns in two routed runs
-(the tracker's R update and gain, the covariance rounding, the Doppler power
-term, the slope rounding and the input counters), with latency, schedule
-and results unchanged. The flow's wire models are fitted to sign-off's
-extraction, setup is repaired at global route and hold one corner at a
-time, every A_DOUT pin drives a buffer fixed at the pin, and the ECO changes
-only what it repairs and routes again only those nets (about 1% of them).
-The detailed route and the ECO ended with 0 router violations and 0 antenna
-nets, and sign-off passes 22 checks. See `runs/flow-15-closure.rst`.
+flow-16 keeps flow-15's synthesis, placement, tree and route and repeats
+its ECO with the changed nets routed along their old paths, which meets
+setup at sign-off. Two more ECO rounds, each on sign-off's parasitics of
+the round before, meet slew, capacitance and hold. See
+`runs/flow-16-eco-routes.rst`.
 
-Open items, each also in `signoff/pending`:
+Closed in Release 1.0: function, throughput and latency, coverage, setup and
+hold in both modes at every corner, slew, capacitance and fanout, routing, antennas, grid, IR drop,
+clocks, crossings, register equivalence, DRC, LVS, the power targets, the
+gated share, scan shift, and the views with their readback.
 
-- Setup misses by 0.886 ns at 6 endpoints and hold by 0.124 ns at 8, and
-  20 pins miss their slew limit and 10 their capacitance limit, on wires
-  that the ECO routed again round the macros, mostly the middle pair's BIST
-  write data. A second ECO round on these parasitics was not run.
-- scan_in[2], [5], [6] and [7] meet logic with no buffer after the ECO.
+Open items, the first two also in `signoff/pending`, and limits of the release:
+
 - 25 of 30 mutants are caught, one short of the 85% bar. Besides the
   inverted clocks (15, 16) and the missing reset of `u_tracker.pilot_stage`
-  (21), two new ones change no output: `u_tracker.noise_base[8]` inverted at
-  the register's output, which its own hold path restores before the
-  register's only read, and a bit of the slope's range compare that is equal
-  for odd indices. The bench's README explains each.
-- Sign-off's `record` check fails, because `runs/signoff.csv` keeps
-  flow-13's figures until a layout passes.
-- `make signoff` with the ECO has not run from a clean checkout, and DRC
-  and LVS were not run on flow-15.
+  (21), two change no output: `u_tracker.noise_base[8]` inverted at the
+  register's output, which its own hold path restores before the register's
+  only read, and a bit of the slope's range compare that is equal for odd
+  indices. The bench's README explains each.
+- `make signoff` has not run from a clean checkout. flow-16's database was
+  made by the committed ECO, in three rounds, from flow-15's route, whose
+  stages the committed scripts build.
+- The GDS, netlists and SPEF of the views are built by `make views` and are
+  not kept in the repository, which holds no netlist, GDS or SPEF. The LEF,
+  the Liberty files and the SDC of both modes are committed under `views/`.
 - The SDC sets no slew limit on clock paths, so the project has no clock-slew
   script of its own. Sign-off's clock-pin slew check passes.
 
@@ -118,6 +123,7 @@ Open items, each also in `signoff/pending`:
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and the open items |
 | runs/ | table of runs and a record of each run that decided something |
+| views/ | the committed hand-off views: LEF, Liberty at three corners, SDC of both modes |
 
 ## Tools
 
@@ -143,8 +149,8 @@ constraint, macro and supply checks, the floorplan and scan check, and
 | `make xcheck` | four-state simulation, no unknown control output after reset |
 | `make synth` | synthesis, with the cell count by unit |
 | `make place`, `make cts`, `make grt`, `make route` | placement, clock tree, global route, detailed route |
-| `make eco`, `make finish` | timing ECO on the routed database (`ECO_SPEF_DIR` names sign-off's parasitics, `ECO_START` a later round's start), fill and GDS |
-| `make views` | GDS, LEF, Liberty of both corners, netlists, SPEF and SDC of both modes |
+| `make eco`, `make finish` | timing ECO on the routed database (`ECO_SPEF_DIR` names sign-off's parasitics, `ECO_STAGE` and `ECO_START` a later round), fill and GDS |
+| `make views`, `make check-views` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both modes, and their readback |
 | `make feeds` | the IR-drop feed points of sign-off, from the floorplan's straps |
 | `make scan-shift` | shift through every scan chain of the final database |
 | `make signoff` | the whole flow to GDS, sign-off's parasitics of the route, the ECO, GDS again, the views, `signoff run` and the project's own checks |

@@ -20,9 +20,9 @@ standard cells east of the column.
 
 This is Release 1.0 of the block, built from commit 236cc24. The block is
 released with one miss open and is **not signed off**: the release run of
-`signoff` on flow-16's database gives SIGNOFF FAIL, with 30 checks passed and only `mutants` failed, because 25 of 30
-mutants are caught where the bar asks for 26. Timing, electrical, layout,
-DRC, LVS and power pass. The miss stands in `signoff/pending` with its
+`signoff` on flow-16's database gives SIGNOFF FAIL, with 30 checks passed
+and only `mutants` failed, because 25 of 30 mutants are caught where the
+bar asks for 26. Timing, electrical, layout, DRC, LVS and power pass. The miss stands in `signoff/pending` with its
 figure, and `doc/release.rst` records the release.
 
 ## Targets and results

@@ -84,7 +84,6 @@ route: grt
 GLOBAL_ROUTE_ARGS ?= -congestion_iterations 100 -congestion_report_iter_step 20 -allow_congestion -verbose
 ECO_SETUP_MARGIN ?= 0.10
 ECO_HOLD_MARGIN ?= 0.05
-eco: route $(FLOW_RESULTS)/$(ECO_STAGE).odb
 
 # The ECO repairs against sign-off's parasitics where ECO_SPEF_DIR names a
 # sign-off run's folder, otherwise against the flow's own extraction, which
@@ -107,6 +106,11 @@ ECO_PIN_BAND ?= 7.56
 ECO_ROUTE_ITERATIONS ?= 30
 ECO_ENV = ECO_REPORTS=$(ECO_REPORTS) ECO_PIN_BAND=$(ECO_PIN_BAND) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
   SDC_TEST_CONTROLS=free
+
+# make reads a rule's prerequisites where it stands, so this one follows
+# ECO_STAGE's default
+eco: route $(FLOW_RESULTS)/$(ECO_STAGE).odb
+
 $(FLOW_RESULTS)/$(ECO_STAGE)_repaired.odb: $(ECO_START) $(call stamps,flow/eco.tcl flow/eco_limits.tcl flow/extract.tcl \
   flow/clock_fanout.tcl flow/fastroute.tcl flow/eco_bands.tcl)
 	mkdir -p $(dir $(ECO_LOG)) $(ECO_REPORTS)

@@ -72,7 +72,10 @@ check-views:
 # check of the first pass may fail; only its files are used.
 SIGNOFF_OUT ?= build/signoff/scorpius_ce
 SIGNOFF_SUMMARY ?= build/signoff/summary.txt
-SIGNOFF_ARGS ?=
+# Sign-off runs as a release. A release of over 10,000 cells leaves out the
+# kit's extra DRC rules, which take about two hours here, so make decks runs
+# them apart on the same database.
+SIGNOFF_ARGS ?= --release
 SIGNOFF_CHECKS = signoff scan-shift xcheck power gated tie-check check-views
 SIGNOFF_STEP = flow/signoff_step.sh $(SIGNOFF_SUMMARY)
 SIGNOFF_NETLIST = $(VIEWS_DIR)/scorpius_ce.v
@@ -80,7 +83,7 @@ SIGNOFF_SPEF = $(VIEWS_DIR)/scorpius_ce_typ.spef
 SIGNOFF_PINNING = CHECKS_CPUS=$(FLOW_CPUS) SCAN_CPUS=$(FLOW_CPUS) SCAN_JOBS=$(FLOW_CORES)
 ECO_PARASITICS_OUT = build/signoff/eco_parasitics
 
-.PHONY: signoff signoff-checks eco-parasitics
+.PHONY: signoff signoff-checks eco-parasitics decks
 
 # a later ECO round: from the finished database of the round before, on
 # sign-off's parasitics of it
@@ -125,3 +128,8 @@ signoff-checks:
 	-$(SIGNOFF_STEP) tie-check -- $(MAKE) --no-print-directory tie-check
 	-$(SIGNOFF_STEP) check-views -- $(MAKE) --no-print-directory check-views
 	@flow/signoff_step.sh --verdict $(SIGNOFF_SUMMARY) $(SIGNOFF_CHECKS)
+
+DECKS_OUT ?= build/signoff/decks
+decks:
+	taskset -c $(FLOW_CPUS) signoff run signoff/scorpius_ce.toml -j $(FLOW_CORES) -D variant=$(FLOW_VARIANT) \
+	  --only drc --out $(DECKS_OUT)

@@ -231,7 +231,7 @@ function in ``model/test_model.py``, and flow runs by their record in
      - medium
      - Each figure names its run, and runs/signoff.csv is written with ``--record`` from the passing layout.
      - sign-off record check
-     - the README's figures and picture and ``runs/signoff.csv`` (written with ``--record``) come from flow-16's release run; the mutant bar is still missed, so that run is not a pass
+     - the README's figures and picture come from flow-17, ``make signoff`` from a clean checkout, whose database equals flow-16's; ``runs/signoff.csv`` was written with ``--record`` from flow-16's database, and flow-17's record check found it equal to its figures; the mutant bar is still missed, so neither run is a pass
    * - C9
      - The planned size of 31,000 cells stood beside a first synthesis of 61,349 cells at the smallest accepted TAPS.
      - low

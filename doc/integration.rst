@@ -8,7 +8,8 @@ clocks and resets, the port budgets, the power grid and its IR drop, the
 power figures, the views, BIST and scan. The outline, pins, grid and scan
 figures are read from flow-15's final routed database, whose floorplan,
 pins, grid and chains flow-16 keeps, and the drop and power figures come
-from flow-16.
+from flow-16. flow-17, ``make signoff`` from a clean checkout, rebuilt the
+same database byte for byte and gave the same figures.
 
 Outline
 -------

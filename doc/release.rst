@@ -2,7 +2,8 @@ Scorpius-CE Release 1.0
 =======================
 
 Release 1.0 hands Scorpius-CE to chip integration as the routed database of
-run flow-16 (build variant ``s26``) and its views. Setup and hold in both
+run flow-17, ``make signoff`` from a clean checkout, and its views. The
+database is byte for byte that of run flow-16 (build variant ``s26``). Setup and hold in both
 modes at every corner, slew, capacitance, routing, antennas, the grid and
 its IR drop, DRC and LVS pass on this database, and so do the power targets.
 The block is released with one miss open and is not signed off: the bench
@@ -11,15 +12,20 @@ catches 25 of 30 drawn mutants where the bar asks for 26.
 Source
 ------
 
-The figures come from commit 236cc24, whose RTL, constraints, flow scripts
-and sign-off configuration built and judged the database. The commits after
-it change documents and records only.
+flow-17 ran ``make signoff`` in a fresh clone with ``build/`` empty. It
+started at commit f1a0b24 and stopped after the first finish on a fault of
+the Makefile (the ``eco`` rule stood above the default of ``ECO_STAGE``).
+Commit 3e44c47 fixed it, and the run went on in the same build folder, where
+make found synthesis through the first finish up to date. Commit 4edd5be
+made the sign-off step a release run before that step began. The RTL,
+constraints, flow scripts and sign-off configuration are the same at all
+three commits. The run took 3 h 34 min and is recorded in
+``runs/flow-17-clean-signoff.rst``.
 
-flow-16's database was made by the committed ECO (``make eco``, three
-rounds) from the detailed route of flow-15, whose synthesis, placement,
-clock tree and route the same commit's scripts build. ``make signoff`` was
-not run from a clean checkout for this release, so the rebuild of every
-stage in one run stands unchecked.
+flow-16 had built the same database stage by stage, with the three ECO
+rounds run as separate make calls on copies of the variant. Its route, its
+first ECO round and its final database have the same SHA-256 digests as
+flow-17's.
 
 Runs
 ----
@@ -29,8 +35,12 @@ Runs
 
    * - Run
      - What it gave
-   * - ``signoff run signoff/scorpius_ce.toml --release -D variant=s26``
+   * - ``make signoff`` in a clean clone (flow-17), whose sign-off step is ``signoff run signoff/scorpius_ce.toml --release``
+     - SIGNOFF FAIL: 29 checks pass, ``mutants`` fails, ``lock`` not applicable in the clone; scan-shift, xcheck, power, gated, tie-check and check-views pass
+   * - ``signoff run signoff/scorpius_ce.toml --release -D variant=s26`` in the main checkout
      - SIGNOFF FAIL: 30 checks pass, ``mutants`` fails (``build/signoff/release_s26``)
+   * - ``signoff run signoff/scorpius_ce.toml --only drc -D variant=s26``, as ``make decks`` runs it
+     - all 862 rules of the main and extra decks pass, 5,317 s on three threads (``build/signoff/s26_decks``)
    * - ``signoff run signoff/scorpius_ce.toml --record -D variant=s26``
      - ``runs/signoff.csv`` written (``build/signoff/record_s26``)
    * - ``make power`` on the views' netlist and typical SPEF
@@ -44,18 +54,22 @@ Runs
    * - ``bash .ci/run`` on a clean clone
      - 8 of 8 steps pass at commit 236cc24, among them ``make tie-check`` and ``make xcheck``
 
-The run record is ``runs/flow-16-eco-routes.rst``, and the table of runs is
-``runs/runs.csv``.
+The run records are ``runs/flow-16-eco-routes.rst`` and
+``runs/flow-17-clean-signoff.rst``, and the table of runs is
+``runs/runs.csv``. The record check of the flow-17 sign-off found
+``runs/signoff.csv``, written from ``s26``, equal to its figures.
 
 Views
 -----
 
 ``make views`` wrote the views from ``6_final.odb`` (SHA-256 beginning
-28098e6b4da26fc1). The LEF, the Liberty files and the SDC are committed
+28098e6b4da26fc1) in flow-16 and again in flow-17. The LEF, the Liberty files and the SDC are committed
 under ``views/``, and the release run's ``rebuilt`` check found them equal to
 the ones built. The GDS, netlists and SPEF are not kept in the repository.
 The SPEF files are one extraction written under each corner's name, because
-the platform's extraction rules hold one corner.
+the platform's extraction rules hold one corner. The digests below are
+flow-16's. flow-17's files are the same, except that its GDS
+(c97f5f826033e4a2) and SPEF (a50deef27c385849) carry other time stamps.
 
 .. list-table:: SHA-256, first 16 hexadecimal digits
    :header-rows: 1
@@ -94,13 +108,10 @@ Open items
      - Reason
    * - Mutants (``mutants``)
      - 25 of 30, against 26 needed; control 19 of 20
-     - Two inverted clocks that a zero-delay simulation cannot see, a reset that the minimum reset length makes redundant, and two changes that no input can see at the outputs. The bench's README gives each. The design and the draw stay as they are.
-   * - ``make signoff`` from a clean checkout
-     - not run
-     - The full flow with three ECO rounds takes most of a working day, and this release's database was built stage by stage on copies of the build variant.
+     - Two inverted clocks that a zero-delay simulation cannot see, a reset that the minimum reset length makes redundant, and two changes that no input can see at the outputs. The bench's README gives each. The bist and numeric_edges runs caught three earlier survivors, and neither they, the core reset at its minimum length with ``bist_en`` held, nor RTL copies around ``noise_base[8]`` reach these five. Sign-off's proof of mutant 28, a compare that is equal for every input, stopped at its limit of eight time frames. The design and the draw stay as they are.
+   * - Kit's extra DRC rules in ``make signoff``
+     - left out
+     - A release of over 10,000 cells leaves them out. ``make decks`` runs them. The same command passed on flow-16's GDS, whose geometry flow-17's repeats.
 
-The release run leaves the kit's extra DRC rules out above 10,000 cells.
-They ran on flow-15's final database and passed (``build/signoff/flow15_decks``),
-and flow-16 changes only the ECO's cells and wires. The SDC sets no slew
-limit on clock paths, so the project has no clock-slew check of its own, and
-sign-off's clock checks pass.
+The SDC sets no slew limit on clock paths, so the project has no clock-slew
+check of its own, and sign-off's clock checks pass.

@@ -67,3 +67,5 @@ flow-16,final,5_4_eco,0.347,0.00,n/a,0,0,n/a,s23: changed nets without new cells
 flow-16,final,6_final,0.099,0.00,-0.090,0,0,1130500,s23 one ECO round; release run build/signoff/release_s23 (drc main deck and lvs pass); 11 slew and 11 capacitance pins on BIST write nets
 flow-16,final,6_final,0.104,0.00,-0.003,0,0,n/a,s25 second ECO round on sign-off's parasitics of s23 (96 delay cells; 80 and 188 nets); slew and capacitance met; release run build/signoff/release_s25
 flow-16,final,6_final,0.104,0.00,0.050,0,0,1132310,s26 third ECO round (7 delay cells; 13 nets); timing and electrical pass; release run build/signoff/release_s26
+flow-17,final,5_3_fillcell,n/a,n/a,n/a,0,0,n/a,make signoff from a clean clone at f1a0b24; route equal to flow-15's (same SHA-256); stopped at the ECO on a Makefile fault (eco rule above ECO_STAGE's default); 1 h 42 min
+flow-17,final,6_final,0.104,0.00,0.050,0,0,1132307,make signoff resumed at 3e44c47 and 4edd5be; three ECO rounds; final database equal to flow-16's s26; release run SIGNOFF FAIL (29 passed; mutants failed); own checks pass; 3 h 34 min in all

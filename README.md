@@ -9,51 +9,54 @@ the equalizer exactly 32 cycles after it arrived. It is one flat block on IHP
 SG13G2 with a 117.5 MHz core clock, a 50 MHz AHB-Lite fabric clock and six
 512x64 single-port SRAMs.
 
-![Routed layout of run flow-16](doc/images/routed.png)
+![Routed layout of run flow-17](doc/images/routed.png)
 
-The picture is the routed design of run flow-16: the six macros as three
+The picture is the routed design of run flow-17, the release database: the six macros as three
 pairs in one column on the west edge, each pair's channel wires leaving east
 through its mouth, the PLL keep-out at the north-east corner, and the
 standard cells east of the column.
 
 ## Release 1.0
 
-This is Release 1.0 of the block, built from commit 236cc24. The block is
-released with one miss open and is **not signed off**: the release run of
-`signoff` on flow-16's database gives SIGNOFF FAIL, with 30 checks passed
-and only `mutants` failed, because 25 of 30 mutants are caught where the
-bar asks for 26. Timing, electrical, layout, DRC, LVS and power pass. The miss stands in `signoff/pending` with its
-figure, and `doc/release.rst` records the release.
+This is Release 1.0 of the block, built by `make signoff` from a clean
+checkout (run flow-17, finished at commit 4edd5be). The block is released with one
+miss open and is **not signed off**: the run's release sign-off gives
+SIGNOFF FAIL, with 29 checks passed and only `mutants` failed, because 25
+of 30 mutants are caught where the bar asks for 26. Timing, electrical,
+layout, DRC, LVS, power and the project's own checks pass. The miss stands
+in `signoff/pending` with its figure, and `doc/release.rst` records the
+release.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Function, bit-exact against the model | every bench run passes | 16 of 16 runs pass, also on the synthesized and final netlists (gatesim, 24 of 24) | flow-16 release run |
+| Function, bit-exact against the model | every bench run passes | 16 of 16 runs pass, also on the synthesized and final netlists (gatesim, 24 of 24) | flow-17 release sign-off |
 | Throughput | one result per cycle over a burst | output_rate_pct 100 | same |
 | Latency | at most 32 cycles, fixed | latency_cycles 32, every carrier | same |
 | Coverage | 90% of lines and branches | pass | same |
 | Mutants | 85% of 30, and 70% of 20 in control | 25 of 30 (missed), 19 of 20 | same |
 | Negative rounding ties of K1 and K0 P01p | seen by the bench | both copies rounding toward zero fail | `make tie-check` |
-| Cells | about 61,000 planned (the requirements' 31,000, corrected at the first synthesis), 62,000 in the limits | 61,041 without ABC buffers (849,010 um2) | flow-15 synthesis, which flow-16 keeps |
-| Setup, signed off | met at slow in both modes, 8.51 ns with 0.26 ns uncertainty and 5% derate | met, +0.104 ns | flow-16 release run (`build/signoff/release_s26`) |
+| Cells | about 61,000 planned (the requirements' 31,000, corrected at the first synthesis), 62,000 in the limits | 61,041 without ABC buffers (849,010 um2) | flow-17 synthesis, equal to flow-15's |
+| Setup, signed off | met at slow in both modes, 8.51 ns with 0.26 ns uncertainty and 5% derate | met, +0.104 ns | flow-17 release sign-off; flow-16 (`build/signoff/release_s26`) gave the same |
 | Hold, signed off | met at every corner, 50 ps uncertainty | met, +0.050 ns at fast | same |
 | Slew, capacitance, fanout | sign-off | met at every corner; every port buffered | same |
 | Register equivalence with the RTL (`rtl`, `equiv`) | sign-off | pass | same |
 | Routing, antennas | no violation | pass, 0 router violations and 0 antenna nets | same |
 | Grid, clocks, parasitics, crossings | sign-off | pass | same |
 | Static IR drop | at most 3% per rail | 0.17% (2.02 mV) on VDD, 0.06% on VSS | same |
-| DRC, LVS | no violation | pass; the kit's extra DRC rules, which the release run leaves out above 10,000 cells, passed on flow-15 | same; flow-15 (`build/signoff/flow15_decks`) |
+| DRC, LVS | no violation | pass; the kit's extra DRC rules, which a release leaves out above 10,000 cells, pass too | same; extra rules by `signoff run --only drc`, the command of `make decks`, on flow-16's database (`build/signoff/s26_decks`), equal to flow-17's |
 | Outline | about 1.6:1, 52% starting utilization | die 2469.60 x 1546.02 um, core 2450.40 x 1530.90 um | RTL freeze |
-| Idle power | at most 15% of full load | 12.77%, 7.07 of 55.40 mW | `make power` on flow-16's final netlist, extracted, typical corner |
+| Idle power | at most 15% of full load | 12.77%, 7.07 of 55.40 mW | `make power` on flow-17's final netlist, extracted, typical corner |
 | One-branch 2K power | at most 60% of full load | 57.19%, 31.69 mW | same |
 | Flip-flops behind clock gates | at least 90% | 95.36% of 6,546 | `make gated`, same netlist |
-| Scan shift through every chain | eight chains | pass, seven of 877 flip-flops on clk and one of 379 on hclk | `make scan-shift` on flow-16's final database |
-| Hand-off views | GDS, LEF, Liberty at slow and fast | GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of both modes; read back within 2% | `make views`, `make check-views` on flow-16 |
+| Scan shift through every chain | eight chains | pass, seven of 877 flip-flops on clk and one of 379 on hclk | `make scan-shift` on flow-17's final database |
+| Hand-off views | GDS, LEF, Liberty at slow and fast | GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of both modes; read back within 2% | `make views`, `make check-views` in flow-17 |
 
-The signed-off figures are from the release run of `signoff` on flow-16's
-final database (build variant `s26`), with sign-off's own extraction at
-three corners. The power windows come from the testbench's workload run on
+The signed-off figures are from the release sign-off of flow-17, with
+sign-off's own extraction at three corners. flow-17's final database is
+byte for byte flow-16's (build variant `s26`), and the flow-16 release run
+gave the same figures. The power windows come from the testbench's workload run on
 the same netlist with its extracted parasitics, standard cells only, as the
 specification asks. The six macros add an estimated 11.93 mW at full load,
 priced from their Liberty at the accesses counted in the run. Sign-off's own
@@ -85,14 +88,16 @@ flow-16 keeps flow-15's synthesis, placement, tree and route and repeats
 its ECO with the changed nets routed along their old paths, which meets
 setup at sign-off. Two more ECO rounds, each on sign-off's parasitics of
 the round before, meet slew, capacitance and hold. See
-`runs/flow-16-eco-routes.rst`.
+`runs/flow-16-eco-routes.rst`. flow-17 is `make signoff` from a clean
+checkout, which rebuilt every stage in 3 h 34 min and came to the same
+database (`runs/flow-17-clean-signoff.rst`).
 
 Closed in Release 1.0: function, throughput and latency, coverage, setup and
 hold in both modes at every corner, slew, capacitance and fanout, routing, antennas, grid, IR drop,
 clocks, crossings, register equivalence, DRC, LVS, the power targets, the
 gated share, scan shift, and the views with their readback.
 
-Open items, the first two also in `signoff/pending`, and limits of the release:
+The open item, also in `signoff/pending`, and limits of the release:
 
 - 25 of 30 mutants are caught, one short of the 85% bar. Besides the
   inverted clocks (15, 16) and the missing reset of `u_tracker.pilot_stage`
@@ -100,9 +105,13 @@ Open items, the first two also in `signoff/pending`, and limits of the release:
   register's output, which its own hold path restores before the register's
   only read, and a bit of the slope's range compare that is equal for odd
   indices. The bench's README explains each.
-- `make signoff` has not run from a clean checkout. flow-16's database was
-  made by the committed ECO, in three rounds, from flow-15's route, whose
-  stages the committed scripts build.
+- `make signoff` judges as a release, which leaves out the kit's extra DRC
+  rules above 10,000 cells. `make decks` runs them. They passed on
+  flow-16's database in a run of the same command (89 minutes on three
+  threads).
+- flow-17 was resumed once, after a Makefile fault stopped it at the ECO,
+  so its stages through the first finish ran at commit f1a0b24 and the rest
+  at 4edd5be, with the same scripts for those stages.
 - The GDS, netlists and SPEF of the views are built by `make views` and are
   not kept in the repository, which holds no netlist, GDS or SPEF. The LEF,
   the Liberty files and the SDC of both modes are committed under `views/`.
@@ -153,7 +162,8 @@ constraint, macro and supply checks, the floorplan and scan check, and
 | `make views`, `make check-views` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both modes, and their readback |
 | `make feeds` | the IR-drop feed points of sign-off, from the floorplan's straps |
 | `make scan-shift` | shift through every scan chain of the final database |
-| `make signoff` | the whole flow to GDS, sign-off's parasitics of the route, the ECO, GDS again, the views, `signoff run` and the project's own checks |
+| `make signoff` | the whole flow to GDS, sign-off's parasitics of the route, three ECO rounds, GDS again, the views, `signoff run --release` and the project's own checks |
+| `make decks` | the kit's DRC decks with the extra rules, which a release leaves out |
 | `make flow-report STAGE=3_place` | slow-corner timing of a stage |
 | `make flow-image IMAGE_STAGE=6_final` | layout picture of a stage |
 | `make power`, `make gated` | power in the three workload windows, gated flip-flops |

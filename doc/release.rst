@@ -39,8 +39,10 @@ Runs
      - SIGNOFF FAIL: 29 checks pass, ``mutants`` fails, ``lock`` not applicable in the clone; scan-shift, xcheck, power, gated, tie-check and check-views pass
    * - ``signoff run signoff/scorpius_ce.toml --release -D variant=s26`` in the main checkout
      - SIGNOFF FAIL: 30 checks pass, ``mutants`` fails (``build/signoff/release_s26``)
-   * - ``signoff run signoff/scorpius_ce.toml --only drc -D variant=s26``, as ``make decks`` runs it
-     - all 862 rules of the main and extra decks pass, 5,317 s on three threads (``build/signoff/s26_decks``)
+   * - ``make decks`` on flow-17's database
+     - all 862 rules of the main and extra decks pass, 5,251 s on five threads
+   * - ``signoff run signoff/scorpius_ce.toml --only drc -D variant=s26``, the same command on flow-16's database
+     - pass, 5,317 s on three threads (``build/signoff/s26_decks``)
    * - ``signoff run signoff/scorpius_ce.toml --record -D variant=s26``
      - ``runs/signoff.csv`` written (``build/signoff/record_s26``)
    * - ``make power`` on the views' netlist and typical SPEF
@@ -52,7 +54,7 @@ Runs
    * - ``make scan-shift``
      - all eight chains shift, SCAN PASS
    * - ``bash .ci/run`` on a clean clone
-     - 8 of 8 steps pass at commit 236cc24, among them ``make tie-check`` and ``make xcheck``
+     - 8 of 8 steps pass at commit d4e6a61 in 776 s, among them ``make tie-check`` and ``make xcheck``
 
 The run records are ``runs/flow-16-eco-routes.rst`` and
 ``runs/flow-17-clean-signoff.rst``, and the table of runs is
@@ -111,7 +113,7 @@ Open items
      - Two inverted clocks that a zero-delay simulation cannot see, a reset that the minimum reset length makes redundant, and two changes that no input can see at the outputs. The bench's README gives each. The bist and numeric_edges runs caught three earlier survivors, and neither they, the core reset at its minimum length with ``bist_en`` held, nor RTL copies around ``noise_base[8]`` reach these five. Sign-off's proof of mutant 28, a compare that is equal for every input, stopped at its limit of eight time frames. The design and the draw stay as they are.
    * - Kit's extra DRC rules in ``make signoff``
      - left out
-     - A release of over 10,000 cells leaves them out. ``make decks`` runs them. The same command passed on flow-16's GDS, whose geometry flow-17's repeats.
+     - A release of over 10,000 cells leaves them out. ``make decks`` runs them, and they passed on flow-17's GDS.
 
 The SDC sets no slew limit on clock paths, so the project has no clock-slew
 check of its own, and sign-off's clock checks pass.

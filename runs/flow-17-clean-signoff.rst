@@ -135,10 +135,10 @@ stop of 14 min.
 Extra DRC rules
 ---------------
 
-``signoff run --only drc`` on ``s26`` without ``--release`` ran all 862
-rules of the kit's main and extra decks and passed in 5,317 s on three
-threads (``build/signoff/s26_decks``). flow-17's GDS differs from ``s26``'s
-only in its time stamps.
+``make decks`` on flow-17's database ran all 862 rules of the kit's main
+and extra decks without ``--release`` and passed in 5,251 s on five threads.
+The same command on ``s26`` had passed in 5,317 s on three threads
+(``build/signoff/s26_decks``).
 
 What was not checked: the run was resumed after the Makefile fix rather
 than started again from an empty folder, so the stages through the first

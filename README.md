@@ -45,7 +45,7 @@ release.
 | Routing, antennas | no violation | pass, 0 router violations and 0 antenna nets | same |
 | Grid, clocks, parasitics, crossings | sign-off | pass | same |
 | Static IR drop | at most 3% per rail | 0.17% (2.02 mV) on VDD, 0.06% on VSS | same |
-| DRC, LVS | no violation | pass; the kit's extra DRC rules, which a release leaves out above 10,000 cells, pass too | same; extra rules by `signoff run --only drc`, the command of `make decks`, on flow-16's database (`build/signoff/s26_decks`), equal to flow-17's |
+| DRC, LVS | no violation | pass; the kit's extra DRC rules, which a release leaves out above 10,000 cells, pass too | same; extra rules by `make decks` on flow-17's database, 5,251 s |
 | Outline | about 1.6:1, 52% starting utilization | die 2469.60 x 1546.02 um, core 2450.40 x 1530.90 um | RTL freeze |
 | Idle power | at most 15% of full load | 12.77%, 7.07 of 55.40 mW | `make power` on flow-17's final netlist, extracted, typical corner |
 | One-branch 2K power | at most 60% of full load | 57.19%, 31.69 mW | same |
@@ -106,9 +106,8 @@ The open item, also in `signoff/pending`, and limits of the release:
   only read, and a bit of the slope's range compare that is equal for odd
   indices. The bench's README explains each.
 - `make signoff` judges as a release, which leaves out the kit's extra DRC
-  rules above 10,000 cells. `make decks` runs them. They passed on
-  flow-16's database in a run of the same command (89 minutes on three
-  threads).
+  rules above 10,000 cells. `make decks` runs them, and they passed on
+  flow-17's database in 88 minutes on five threads.
 - flow-17 was resumed once, after a Makefile fault stopped it at the ECO,
   so its stages through the first finish ran at commit f1a0b24 and the rest
   at 4edd5be, with the same scripts for those stages.

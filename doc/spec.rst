@@ -512,11 +512,14 @@ With Y(k) the input carrier and s(k) the interpolated slope:
    u_q(k) = rsat(s_i Y_q + s_q Y_i, 12, 16)
    u(k)   = 0                                 for k < 0 or k > k_last
    du     = u(k + 1) - u(k - 1)
-   data_i = sat(16 Y_i + rnd(652 * du_q, 10), 16)
-   data_q = sat(16 Y_q - rnd(652 * du_i, 10), 16)
+   data_i = sat(16 Y_i - rnd(652 * du_q, 10), 16)
+   data_q = sat(16 Y_q + rnd(652 * du_i, 10), 16)
 
-This is Y'(k) = Y(k) - c j (u(k + 1) - u(k - 1)) with c = 652 / 4096, close to
-1 / (2 pi), on the output scale.
+This is Y'(k) = Y(k) + c j (u(k + 1) - u(k - 1)) with c = 652 / 4096, close to
+1 / (2 pi), on the output scale. With a channel that changes linearly across
+the FFT window, the receiver's FFT (exp(-j 2 pi k n / N), carriers ascending in
+frequency) adds -c j (u(k + 1) - u(k - 1)) to each carrier as first-order
+inter-carrier interference, and this term removes it.
 
 Output
 ------

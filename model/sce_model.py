@@ -319,8 +319,8 @@ def ici_u(s_i: int, s_q: int, y_i: int, y_q: int) -> tuple[int, int]:
 
 
 def ici(y_i: int, y_q: int, du_i: int, du_q: int) -> tuple[int, int]:
-    return (sat(16 * y_i + rnd(ICI_C * du_q, 10), 16),
-            sat(16 * y_q - rnd(ICI_C * du_i, 10), 16))
+    return (sat(16 * y_i - rnd(ICI_C * du_q, 10), 16),
+            sat(16 * y_q + rnd(ICI_C * du_i, 10), 16))
 
 
 # memory

@@ -109,10 +109,10 @@ module sce_ici (
     old_u_q <= delay_u_q;
   end
 
-  // Y'(k) = Y(k) - c j (u(k + 1) - u(k - 1)), u = 0 beyond the band edges. The terms of Y(k)
+  // Y'(k) = Y(k) + c j (u(k + 1) - u(k - 1)), u = 0 beyond the band edges. The terms of Y(k)
   // and u(k - 1) and the rounding offsets are summed a cycle ahead, so the last cycle adds only
-  // the u(k + 1) term: data_i = (16384 Y_i - 652 b_q + 512 + 652 a_q - [a_q < b_q]) >> 10 and
-  // data_q = (16384 Y_q + 652 b_i + 511 - 652 a_i + [a_i < b_i]) >> 10, a = u(k + 1), b = u(k - 1).
+  // the u(k + 1) term: data_i = (16384 Y_i + 652 b_q + 511 - 652 a_q + [a_q < b_q]) >> 10 and
+  // data_q = (16384 Y_q - 652 b_i + 512 + 652 a_i - [a_i < b_i]) >> 10, a = u(k + 1), b = u(k - 1).
 
   logic signed [15:0] early_b_i, early_b_q;
   logic signed [27:0] offset_i, offset_q;
@@ -134,8 +134,8 @@ module sce_ici (
   endfunction
 
   always_ff @(posedge clock_offset) begin
-    offset_i <= (28'(line_output_i) <<< 14) - scaled(early_b_q) + 28'sd512;
-    offset_q <= (28'(line_output_q) <<< 14) + scaled(early_b_i) + 28'sd511;
+    offset_i <= (28'(line_output_i) <<< 14) + scaled(early_b_q) + 28'sd511;
+    offset_q <= (28'(line_output_q) <<< 14) - scaled(early_b_i) + 28'sd512;
   end
 
   logic signed [15:0] above_i, above_q, below_i, below_q;
@@ -145,8 +145,8 @@ module sce_ici (
   assign above_q = u_valid ? u_q : 16'sd0;
   assign below_i = old_valid ? old_u_i : 16'sd0;
   assign below_q = old_valid ? old_u_q : 16'sd0;
-  assign total_i = 19'((29'(offset_i) + 29'(scaled(above_q)) - ((above_q < below_q) ? 29'sd1 : 29'sd0)) >>> 10);
-  assign total_q = 19'((29'(offset_q) - 29'(scaled(above_i)) + ((above_i < below_i) ? 29'sd1 : 29'sd0)) >>> 10);
+  assign total_i = 19'((29'(offset_i) - 29'(scaled(above_q)) + ((above_q < below_q) ? 29'sd1 : 29'sd0)) >>> 10);
+  assign total_q = 19'((29'(offset_q) + 29'(scaled(above_i)) - ((above_i < below_i) ? 29'sd1 : 29'sd0)) >>> 10);
 
   function automatic logic signed [15:0] saturate_16(input logic signed [18:0] value);
     if (value[18:15] != {4{value[18]}}) begin

@@ -113,8 +113,8 @@ reason = "flip-flops are swapped for scan ones after the floorplan and stitched 
 # 511 and have no reset, so synthesis ties them to that constant although
 # every other flip-flop is kept.
 [[retimed]]
-registers = ["u_ici.offset_q[0]", "u_ici.offset_q[1]"]
-reason = "u_ici.offset_q[1:0] load the constant 2'b11 every cycle and have no reset, so synthesis replaces them with the constant"
+registers = ["u_ici.offset_i[0]", "u_ici.offset_i[1]"]
+reason = "u_ici.offset_i[1:0] load the constant 2'b11 every cycle and have no reset, so synthesis replaces them with the constant"
 
 # clock domain crossings
 [[crossing]]

@@ -347,7 +347,9 @@ the slow corner.
      - 60 ns
 
 Both resets are active low. Each must be held for at least 60 ns (three hclk
-periods, seven clk periods), alone or together, and both clocks must run
+periods, seven clk periods), alone or together, and at power-up both together
+for at least 200 ns (ten hclk periods), so that the flip-flops without reset
+of the BIST hand-over settle from any start state. Both clocks must run
 while either reset is asserted, because the BIST port and the handshakes
 between the domains clear through synchronizers. The bus-facing flip-flops
 take hresetn directly, so a transfer in the first hclk cycle after its release

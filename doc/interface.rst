@@ -415,6 +415,9 @@ Resets
    * - both
      - 3 hclk periods (60 ns)
      - as both together. The core starts after the later release, once the configuration has arrived.
+   * - both, at power-up
+     - 10 hclk periods (200 ns)
+     - as both, and the BIST hand-over settles from any start state to idle with the macros on the core.
 
 Results still in the pipeline when rst_n falls are dropped, and ``eq_valid``
 and ``fft_ready`` are low from the second clk edge after rst_n falls. After

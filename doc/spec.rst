@@ -644,10 +644,17 @@ periods) with both clocks running. This covers the following:
   lasts at least 60 ns plus two clk periods, so at least two hclk edges see it.
 * The BIST port clears its flip-flops through a synchronizer on hclk, which
   needs three hclk edges.
-* At power-up the unreset synchronizer flip-flops, the BIST port and
-  ``bist_select`` settle from any start state while the resets are held.
-  The BIST command enables are cleared from the fourth hclk edge of the
+* The BIST command enables are cleared from the fourth hclk edge of the
   reset until the second edge after its release.
+
+At power-up both resets must be held together for at least 200 ns (ten hclk
+periods) with both clocks running, so that the unreset synchronizer
+flip-flops, the BIST port and ``bist_select`` settle from any start state
+while the resets are held. The port drops its request by the fourth hclk edge
+of the reset, ``bist_select`` is low five clk edges after the request is seen
+low, and the port is idle two hclk edges after that. The hand-over thus ends
+idle with ``bist_select`` low, and without ``bist_en`` no hand-over follows the
+release.
 
 The configuration and status handshakes themselves need no minimum length,
 because each end stays down until it has seen the other end down.
@@ -843,9 +850,12 @@ them, and ``bist_dout`` is the OR of the three group registers. Only one
 
 The BIST port's flip-flops take ``hresetn`` through a synchronizer, so that
 the macro gate enables change only at hclk edges. ``bist_ready`` itself is
-cleared at once by ``hresetn``. In either reset the port runs the exit as if
-``bist_en`` had fallen: the third hclk edge after the reset asserts closes the
-port and the fourth drops the request. ``bist_select`` has no reset and the clk
+cleared at once by ``hresetn``, and the port takes a command only while
+``bist_ready`` is high, so no command is registered at an edge inside
+``hresetn``. In either reset the port runs the exit as if ``bist_en`` had
+fallen: the third hclk edge after the reset asserts closes the port and the
+fourth drops the request. A port that ``bist_select`` has not reached returns
+to idle at the third edge instead, even from a request. ``bist_select`` has no reset and the clk
 side returns the macros during the reset, so both clocks must run. After
 ``rst_n`` alone ``bist_ready`` falls at the third hclk edge after ``rst_n``
 falls. The restart pulse is not given in a core reset, which is a restart

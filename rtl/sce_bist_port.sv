@@ -74,10 +74,13 @@ module sce_bist_port (
   port_state_t state_next;
   logic        command_open;
   logic        take;
+  logic        running;
+  logic        running_delayed;
   logic        wanted;
 
   // in reset the port runs its exit as if bist_en were low
-  assign wanted = bist_en && fabric_running && core_running_synced;
+  assign running = fabric_running && core_running_synced;
+  assign wanted = bist_en && running;
 
   always_comb begin
     state_next = state;
@@ -111,11 +114,21 @@ module sce_bist_port (
         state_next = PORT_IDLE;
       end
     endcase
+
+    // A reset returns a port that the core has not selected to idle. This
+    // also ends a request that power-up left behind without bist_en.
+    if (!running && !selected) begin
+      state_next = PORT_IDLE;
+    end
   end
 
+  // The request is cleared from the second edge that sees the reset, as in
+  // the exit, whatever state power-up left, so that bist_select can settle.
   always_ff @(posedge hclk) begin
-    state   <= state_next;
-    request <= (state_next == PORT_REQUEST) || (state_next == PORT_GRANT) || (state_next == PORT_CLOSE);
+    running_delayed <= running;
+    state           <= state_next;
+    request         <= (running || running_delayed)
+                       && ((state_next == PORT_REQUEST) || (state_next == PORT_GRANT) || (state_next == PORT_CLOSE));
   end
 
   // open while granted, and in reset so that the enables are cleared
@@ -131,7 +144,9 @@ module sce_bist_port (
     end
   end
 
-  assign take = (state == PORT_GRANT) && (state_next == PORT_GRANT);
+  // bist_ready is in the condition because hresetn clears it at once, while
+  // the state sees the reset only through the synchronizer
+  assign take = bist_ready && (state == PORT_GRANT) && (state_next == PORT_GRANT);
 
   // command register, clocked only while the port is granted
   logic command_clock;

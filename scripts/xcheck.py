@@ -50,8 +50,9 @@ def check(args):
     sram = kit_cells.sram_models()
 
     # Icarus reads neither struct assignment patterns nor packed array parameters, so Yosys
-    # elaborates the RTL into plain Verilog first. A mux then merges both inputs on an
-    # unknown select, where the RTL's if would take its else branch.
+    # elaborates the RTL into plain Verilog first. Every case statement becomes a tree of
+    # two-way muxes, which merge their inputs on an unknown select where the RTL's if or case
+    # would take one branch. Written as a function, a case would take its default instead.
     elaborated = os.path.join(args.build, "scorpius_ce_elaborated.v")
     script = os.path.join(args.build, "elaborate.ys")
     with open(script, "w") as handle:
@@ -60,6 +61,7 @@ def check(args):
         handle.write(f"read_slang {' '.join(files)} --top scorpius_ce\n")
         handle.write("hierarchy -check -top scorpius_ce\n")
         handle.write("proc\n")
+        handle.write("pmuxtree\n")
         handle.write("chformal -remove\n")
         handle.write("opt_clean\n")
         handle.write(f"write_verilog -noattr {elaborated}\n")

@@ -351,20 +351,24 @@ periods, seven clk periods), alone or together, and at power-up both together
 for at least 200 ns (ten hclk periods), so that the flip-flops without reset
 of the BIST hand-over settle from any start state. Both clocks must run
 while either reset is asserted, because the BIST port and the handshakes
-between the domains clear through synchronizers. The bus-facing flip-flops
-take hresetn directly, so a transfer in the first hclk cycle after its release
-is served.
+between the domains clear through synchronizers. hclk may stop outside the
+resets and BIST, and clk while no burst is in progress. The crossings resume
+when the clock runs again. The bus-facing flip-flops take hresetn directly, so
+a transfer in the first hclk cycle after its release is served.
 
 After rst_n the block accepts no burst until the configuration that the
 fabric side sends again after the later release has been loaded.
 ``fft_ready`` rises within 50 hclk cycles of the later release, and the first
 burst may start in the first cycle in which it is high. After hresetn alone
 ``fft_ready`` stays high and the core keeps running with the configuration it
-holds. The registers backed by the core answer ERROR while rst_n holds the
-core and, after either reset, for up to about 16 hclk cycles after the later
-release. What each reset alone does is given in the Scorpius-CE interface,
-section Resets, and in the Scorpius-CE specification, section Clocks, resets
-and BIST.
+holds. Only rst_n makes the registers backed by the core answer ERROR. They
+do so while rst_n holds the core and after its release until the
+configuration and the first status snapshot have crossed, within the bound
+that the Scorpius-CE interface gives under Registers, unless a release of
+hresetn ends the wait. After hresetn alone every access answers OKAY at once,
+and STATUS and BURSTS read zero until the first snapshot arrives. What each
+reset alone does is given in the Scorpius-CE interface, section Resets, and in
+the Scorpius-CE specification, section Clocks, resets and BIST.
 
 In normal operation the FFT waits for ``fft_ready`` and keeps bursts at least
 16 cycles apart. Every carrier leaves the block exactly 32 clk cycles after
@@ -649,7 +653,7 @@ Scorpius-CE interface, section BIST, gives the cycles.
    on hclk and applied to the enabled macros at the next hclk edge. A read
    presented at edge m returns the OR of the enabled macros' data on
    ``bist_dout`` after edge m + 2, and ``bist_dout`` holds it until the next
-   read.
+   read or ``hresetn``.
 3. Exit. The fabric drops ``bist_en``. ``bist_ready`` falls at the next hclk
    edge, the macros return to the core with their clocks stopped, and the core
    restarts and raises ``fft_ready`` again.
@@ -657,7 +661,9 @@ Scorpius-CE interface, section BIST, gives the cycles.
 The end of BIST restarts the channel estimator, so the chip needs no other
 step after a memory test, although the macros then hold the test's patterns.
 A ``bist_en`` pulse that ends before ``bist_ready`` rises hands the macros back
-without raising ``bist_ready`` and restarts the core in the same way.
+without raising ``bist_ready`` and restarts the core in the same way. A pulse
+that lies within ``hresetn``, or ends before the fourth hclk edge after its
+release, may or may not restart the core.
 
 Scan
 ----

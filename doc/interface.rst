@@ -271,7 +271,7 @@ Registers are 32 bits wide at word addresses. Fields not listed read as zero.
      - 0xE0
    * - 0x0C
      - STATUS
-     - DOPPLER_INDEX
+     - DOPPLER_INDEX, the index in use (not the pending one)
      - 2:0
      - RO
      - 0
@@ -347,18 +347,26 @@ latest status snapshot from the core. MULTI_TAP_Bb is the mode of the last
 burst of branch b (1 for multi-tap), READY is ``fft_ready`` and BIST_ACTIVE is
 high while the macros are on the BIST port. ACCEPTED counts every accepted
 burst, truncated ones too, and REFUSED counts every first carrier that was not
-accepted, including those offered while ``fft_ready`` is low. The counts wrap. The IRQ_STATUS bits
-are set when a snapshot arrives in which the matching count differs from the
-previous snapshot's.
+accepted, including those offered while ``fft_ready`` is low. The counts wrap.
+ACCEPTED and TRUNCATED count a burst when it ends, and MULTI_TAP_Bb is set in
+the first cycles of each burst of branch b and kept until the next one, through
+every restart but ``rst_n``. The IRQ_STATUS bits are set when a snapshot
+arrives in which the matching count differs from the previous snapshot's.
 
 CTRL, DS_THRESHOLD, STATUS and BURSTS are backed by the core. While the core
 is held in reset, and until the configuration sent after its release has been
 loaded and the first status snapshot after it has arrived, every access to
-them gets ERROR and has no effect. This lasts up to about 16 hclk cycles after
-the later release. Because rst_n reaches hclk through a synchronizer, an access
-in the first two hclk cycles after rst_n falls can still get OKAY. ID,
-IRQ_STATUS and IRQ_ENABLE always answer OKAY. The first snapshot after a reset
-sets no IRQ_STATUS bit, because there is no earlier snapshot to compare with.
+them gets ERROR and has no effect. This lasts at most 16 hclk cycles after the
+later release, the time that the link handshake and then the configuration and
+status crossings of the specification take with every synchronizer resolving
+one edge late. Because rst_n reaches hclk through a synchronizer, an access in
+the first two hclk cycles after rst_n falls can still get OKAY. ``hresetn``
+ends the ERROR, so after ``hresetn`` alone, and after both resets when
+``hresetn`` is released at the fifth hclk edge after ``rst_n`` rises or later,
+every access to them answers OKAY from the first hclk cycle after the release.
+ID, IRQ_STATUS and IRQ_ENABLE always answer OKAY. The first snapshot after a
+reset sets no IRQ_STATUS bit, because there is no earlier snapshot to compare
+with.
 
 Configuration and status crossings
 ----------------------------------
@@ -447,10 +455,13 @@ A BIST command is registered on hclk and applied to the macros at the next hclk
 edge. For a read applied at edge n, the data of the enabled macros, ORed, is
 registered on bist_dout at edge n + 1. A read with no macro enabled is
 ignored, and bist_dout keeps its value. So a read presented at edge m returns its
-data after edge m + 2. ``bist_dout`` holds its value until the next read.
+data after edge m + 2. ``bist_dout`` holds its value until the next read and
+through ``rst_n``, and ``hresetn`` clears it to zero.
 
 A ``bist_en`` pulse that ends before ``bist_ready`` rises hands the macros
-back without raising ``bist_ready``, and the core restarts as after BIST.
+back without raising ``bist_ready``, and the core restarts as after BIST. A
+pulse that lies within ``hresetn``, or ends before the fourth hclk edge after
+its release, may or may not restart the core.
 
 When ``bist_en`` falls, ``bist_ready`` falls at the next hclk edge, the macros
 return to the core with their clocks stopped, and the core restarts and raises

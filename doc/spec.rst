@@ -54,10 +54,10 @@ carriers. In one-branch modes ``fft_branch`` is ignored and taken as 0. In
 two-branch 2K the branch 0 burst of a symbol is followed by its branch 1 burst.
 
 A burst is accepted when its first carrier arrives with ``fft_ready`` high and
-at least 16 cycles with ``fft_valid`` low have passed since the previous burst
-ended. Otherwise the whole burst is refused: it produces no output, touches no
-memory and increments the refused-burst count. The minimum gap of 16 cycles is
-therefore part of the protocol.
+at least 16 cycles with ``fft_valid`` low, not necessarily consecutive, have
+passed since the previous burst ended. Otherwise the whole burst is refused: it
+produces no output, touches no memory and increments the refused-burst count.
+The minimum gap of 16 cycles is therefore part of the protocol.
 
 A burst ends after its K-th carrier, or earlier at the first cycle in which
 ``fft_valid`` is low or ``fft_first`` is high again. A burst that ends early is
@@ -88,7 +88,7 @@ reached the core, and never inside a burst.
      - 4K mode
    * - two_branch
      - 1
-     - two-branch 2K (ignored in 4K)
+     - two-branch 2K (ignored in 4K, but a change of it restarts)
    * - interp_force
      - 2
      - 0 automatic, 1 linear, 2 multi-tap, 3 automatic
@@ -386,10 +386,12 @@ while the first entries of symbol l + 1 are already being predicted.
      - 256
 
 At a restart the index in use, the pending index, C, E and the count of
-symbols since the restart are all cleared. The first eight symbols give index 0
-because their entries have had one update at most, with a noise estimate still
-far from the noise, and so read noise as motion. The first result that counts,
-that of symbol 8, is in use from symbol 10.
+symbols since the restart are all cleared. After a restart the symbol count
+starts with the next accepted branch 0 burst, which may be the burst that
+carries the restart. The first eight symbols give index 0 because their
+entries have had one update at most, with a noise estimate still far from the
+noise, and so read noise as motion. The first result that counts, that of
+symbol 8, is in use from symbol 10.
 
 Slope normalizer
 ----------------
@@ -628,14 +630,17 @@ so no flip-flop is cleared asynchronously by the other domain's reset.
      - as for ``hresetn``
 
 After the later release the fabric end sends the whole configuration again.
-The core-backed registers (CTRL, DS_THRESHOLD, STATUS and BURSTS) answer
-ERROR for every address phase sampled from the third hclk edge after ``rst_n``
-falls (the fourth if the synchronizer resolves late), and after either reset
-until the configuration sent after the release has been loaded and the first
-status snapshot after the release has arrived. An address phase sampled at an
-earlier edge may still complete with OKAY.
-A write then updates the register and is part of the configuration sent after
-the release.
+ERROR from the core-backed registers (CTRL, DS_THRESHOLD, STATUS and BURSTS)
+comes from ``rst_n`` only. Every address phase to them sampled from the third
+hclk edge after ``rst_n`` falls (the fourth if the synchronizer resolves late)
+gets ERROR until the configuration sent after the core's release has been
+loaded and the first status snapshot after it has arrived. An address phase
+sampled at an earlier edge may still complete with OKAY. A write then updates
+the register and is part of the configuration sent after the release.
+``hresetn`` clears this wait, which starts again after its release only if
+``u_regs/u_core_reset_sync`` still shows the core in reset. After ``hresetn``
+alone they therefore answer OKAY from the first hclk cycle after the release,
+and STATUS and BURSTS read zero until the first snapshot arrives.
 
 Each reset must be held for at least 60 ns (three hclk periods, seven clk
 periods) with both clocks running. This covers the following:

@@ -30,6 +30,7 @@ STATUS_READ_GUARD = 40
 STATUS_MID_BURST_MASK = 0x67
 READY_BIT = 0x20
 END_STATUS = (1 << 40) - 1
+END_REFERENCE = (1 << 28) - 1
 
 
 class Channel:
@@ -81,8 +82,12 @@ def burst_samples(rng: random.Random, channel: Channel, symbol: int, carriers: i
     return samples
 
 
+def round_half_up(value: float) -> int:
+    return int(math.floor(value + 0.5))
+
+
 def clip(value: float) -> int:
-    return min(max(int(math.floor(value + 0.5)), -2048), 2047)
+    return min(max(round_half_up(value), -2048), 2047)
 
 
 class Stimulus:
@@ -91,6 +96,7 @@ class Stimulus:
     def __init__(self) -> None:
         self.lines: list[model.Cycle] = []
         self.window = NO_WINDOW
+        self.references: list[tuple[int, int]] | None = None
 
     def idle(self, count: int) -> None:
         self.lines.extend([model.IDLE._replace(window=self.window)] * count)
@@ -161,6 +167,15 @@ def write_case(directory: str, name: str, stimulus: Stimulus, taps: int) -> mode
         for line, mask, value in status_checks(stimulus, result):
             handle.write(f"{line:06X}{mask:02X}{value:02X}\n")
         handle.write(f"{END_STATUS:010X}\n")
+    if stimulus.references is not None:
+        if len(stimulus.references) != len(result.outputs):
+            raise SystemExit(f"{name}: {len(stimulus.references)} reference carriers for "
+                             f"{len(result.outputs)} results")
+        with open(os.path.join(directory, f"{name}.ref.hex"), "w") as handle:
+            handle.write(HEADER + "\n")
+            for i, q in stimulus.references:
+                handle.write(f"{model.to_unsigned(i, 12):03X}{model.to_unsigned(q, 12):03X}\n")
+            handle.write(f"{END_REFERENCE:07X}\n")
     accepted = sum(1 for event in result.events if event.kind == "accepted")
     refused = sum(1 for event in result.events if event.kind == "refused")
     print(f"{name}: {len(words)} cycles, {len(result.outputs)} expected lines, "
@@ -715,6 +730,112 @@ def numeric_edges(rng: random.Random) -> Stimulus:
     return stimulus
 
 
+# The Doppler shift turns the channel across the FFT window as well, which
+# leaks each carrier into its neighbours. The symbols are therefore built in
+# the time domain, so that the received carriers hold that interference in full.
+FFT_SIZE_2K = 2048
+ICI_GUARD = FFT_SIZE_2K // 32
+ICI_SYMBOLS = 44
+ICI_ROTATION = 0.12
+ICI_ECHO_POWERS = (0.1, 0.05)
+# carrier 0 lies 852 carriers below the centre of the band, which is the FFT's bin 0
+ICI_CENTRE_CARRIER = 852
+
+# measured symbols and band-edge margin of the model test and the testbench
+ICI_MEASURED_SYMBOLS = range(30, ICI_SYMBOLS)
+ICI_EDGE_CARRIERS = 12
+
+
+def fft(values: list[complex], sign: int = -1) -> list[complex]:
+    """Radix-2 transform, sum of x(n) exp(sign j 2 pi k n / N), without scaling."""
+    size = len(values)
+    out = list(values)
+    j = 0
+    for i in range(1, size):
+        bit = size >> 1
+        while j & bit:
+            j ^= bit
+            bit >>= 1
+        j |= bit
+        if i < j:
+            out[i], out[j] = out[j], out[i]
+    span = 2
+    while span <= size:
+        half = span // 2
+        twiddles = [cmath.exp(sign * 2j * math.pi * m / span) for m in range(half)]
+        for start in range(0, size, span):
+            for m in range(half):
+                a = out[start + m]
+                b = out[start + m + half] * twiddles[m]
+                out[start + m] = a + b
+                out[start + m + half] = a - b
+        span *= 2
+    return out
+
+
+def ici_doppler(rng: random.Random) -> Stimulus:
+    """One-branch 2K through a Doppler shift of 0.12 rad per symbol, with the ICI-free carriers."""
+    symbol_length = FFT_SIZE_2K + ICI_GUARD
+    step = ICI_ROTATION / symbol_length
+    amplitude = 2048 * 10 ** (LEVEL_DBFS / 20)
+
+    # direct path and two weak echoes within the guard interval, unit power
+    taps = [(0, 1.0)]
+    for power in ICI_ECHO_POWERS:
+        delay = rng.randrange(1, ICI_GUARD)
+        taps.append((delay, math.sqrt(power) * cmath.exp(1j * rng.uniform(0, 2 * math.pi))))
+    scale = math.sqrt(sum(abs(gain) ** 2 for _, gain in taps))
+    taps = [(delay, gain / scale) for delay, gain in taps]
+
+    def bin_of(k: int) -> int:
+        return (k - ICI_CENTRE_CARRIER) % FFT_SIZE_2K
+
+    def response(k: int) -> complex:
+        frequency = (k - ICI_CENTRE_CARRIER) / FFT_SIZE_2K
+        return sum(gain * cmath.exp(-2j * math.pi * frequency * delay) for delay, gain in taps)
+
+    stimulus = Stimulus()
+    stimulus.references = []
+    stimulus.idle(FIRST_BURST)
+    stimulus.write(0, two_branch=False, restart=True)
+    for symbol in range(ICI_SYMBOLS):
+        carriers = []
+        for k in range(model.CARRIERS_2K):
+            if model.is_pilot(k, symbol):
+                carriers.append(complex(4 / 3 * (1 - 2 * model.SIGNS[k]), 0))
+            else:
+                carriers.append(rng.choice(QPSK))
+
+        # transmitter IFFT and cyclic prefix
+        bins = [0j] * FFT_SIZE_2K
+        for k, x in enumerate(carriers):
+            bins[bin_of(k)] = x
+        body = [value / FFT_SIZE_2K for value in fft(bins, 1)]
+        sent = body[-ICI_GUARD:] + body
+
+        # channel over the FFT window, turning at every sample since the first
+        start = symbol * symbol_length + ICI_GUARD
+        window = [sum(gain * sent[ICI_GUARD + n - delay] for delay, gain in taps)
+                  * cmath.exp(1j * step * (start + n)) for n in range(FFT_SIZE_2K)]
+
+        # receiver FFT and the ICI-free carriers
+        received = fft(window)
+        centre = cmath.exp(1j * step * (start + (FFT_SIZE_2K - 1) / 2))
+        samples = []
+        for k, x in enumerate(carriers):
+            y = amplitude * received[bin_of(k)]
+            reference = amplitude * response(k) * centre * x
+            values = [round_half_up(value) for value in (y.real, y.imag, reference.real,
+                                                         reference.imag)]
+            if any(not -2048 <= value < 2048 for value in values):
+                raise SystemExit(f"ici_doppler: carrier {k} of symbol {symbol} clips")
+            samples.append((values[0], values[1]))
+            stimulus.references.append((values[2], values[3]))
+        stimulus.carriers(samples, 0, symbol)
+        stimulus.idle(model.MIN_GAP)
+    return stimulus
+
+
 CASES = {
     "workload": workload,
     "mode4k": mode4k,
@@ -723,6 +844,7 @@ CASES = {
     "restart_noise": restart_noise,
     "static_noise": static_noise,
     "numeric_edges": numeric_edges,
+    "ici_doppler": ici_doppler,
 }
 
 

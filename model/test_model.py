@@ -480,12 +480,68 @@ def test_numeric_edges_ties_show_when_rounded_toward_zero(monkeypatch):
     assert model.run_stimulus(words).outputs != expected
 
 
+# inter-carrier interference
+
+@pytest.fixture(scope="module")
+def ici_case() -> cases.Stimulus:
+    return cases.build("ici_doppler")
+
+
+def ici_errors(stimulus: cases.Stimulus) -> tuple[int, int]:
+    """Squared error of eq_data and of 16 Y against 16 times the ICI-free carrier.
+
+    The sums run over the data carriers of the measured symbols that lie at
+    least ICI_EDGE_CARRIERS from either band edge, in units of 1/256 of an
+    input LSB squared.
+    """
+    result = model.run_stimulus(stimulus.words())
+    samples = [(line.i, line.q) for line in stimulus.lines if line.valid]
+    assert len(samples) == len(result.outputs) == len(stimulus.references)
+    output_error = input_error = 0
+    line = 0
+    for burst in result.bursts:
+        for k, output in enumerate(burst.outputs):
+            (y_i, y_q), (r_i, r_q) = samples[line], stimulus.references[line]
+            line += 1
+            if (burst.number not in cases.ICI_MEASURED_SYMBOLS or output.pilot
+                    or not cases.ICI_EDGE_CARRIERS <= k <= burst.k_last - cases.ICI_EDGE_CARRIERS):
+                continue
+            output_error += (output.data_i - 16 * r_i) ** 2 + (output.data_q - 16 * r_q) ** 2
+            input_error += 256 * ((y_i - r_i) ** 2 + (y_q - r_q) ** 2)
+    return output_error, input_error
+
+
+def decibels(output_error: int, input_error: int) -> float:
+    return 10 * math.log10(output_error / input_error)
+
+
+def test_ici_canceller_lowers_the_error_under_doppler(ici_case):
+    output_error, input_error = ici_errors(ici_case)
+    assert output_error < input_error, \
+        f"output error {decibels(output_error, input_error):+.2f} dB against the input"
+
+
+def opposite_ici(y_i: int, y_q: int, du_i: int, du_q: int) -> tuple[int, int]:
+    return (model.sat(16 * y_i + model.rnd(model.ICI_C * du_q, 10), 16),
+            model.sat(16 * y_q - model.rnd(model.ICI_C * du_i, 10), 16))
+
+
+def test_ici_error_check_fails_with_the_opposite_sign(ici_case, monkeypatch):
+    monkeypatch.setattr(model, "ici", opposite_ici)
+    output_error, input_error = ici_errors(ici_case)
+    assert output_error > input_error, \
+        f"output error {decibels(output_error, input_error):+.2f} dB against the input"
+
+
 # generated files
 
 def test_case_files_are_current(tmp_path):
     cases.main(["--out", str(tmp_path)])
     for name in cases.CASES:
-        for suffix in ("stim", "exp", "status"):
+        suffixes = ["stim", "exp", "status"]
+        if (tmp_path / f"{name}.ref.hex").exists():
+            suffixes.append("ref")
+        for suffix in suffixes:
             generated = (tmp_path / f"{name}.{suffix}.hex").read_text()
             with open(os.path.join(CASES_DIRECTORY, f"{name}.{suffix}.hex")) as handle:
                 assert handle.read() == generated, f"{name}.{suffix}.hex differs from the generator"

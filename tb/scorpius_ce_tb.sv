@@ -438,6 +438,8 @@ module scorpius_ce_tb;
     logic   branch;
     logic   pilot;
     logic   compare;
+    logic [11:0] sample_i;
+    logic [11:0] sample_q;
   } carrier_t;
 
   carrier_t pending[$];
@@ -480,6 +482,43 @@ module scorpius_ce_tb;
   int status_queued = 0;
   int status_done = 0;
 
+  // ici_doppler error sums, in 1/256 of an input LSB squared
+  localparam int ICI_FIRST_SYMBOL = 30;
+  localparam int ICI_LAST_SYMBOL = 43;
+  localparam int ICI_EDGE_CARRIERS = 12;
+
+  logic [27:0] reference [CASE_DEPTH];
+  int reference_length = 0;
+  bit ici_measure = 1'b0;
+  int ici_symbol = -1;
+  int ici_carriers = 0;
+  longint ici_output_error = 0;
+  longint ici_input_error = 0;
+
+  function automatic longint square(longint value);
+    return value * value;
+  endfunction
+
+  function automatic void measure_ici(carrier_t carrier, int line);
+    longint reference_i;
+    longint reference_q;
+    if (carrier.first) ici_symbol++;
+    if (ici_symbol < ICI_FIRST_SYMBOL || ici_symbol > ICI_LAST_SYMBOL || carrier.pilot) return;
+    if (carrier.index < ICI_EDGE_CARRIERS || carrier.index >= CARRIERS_2K - ICI_EDGE_CARRIERS)
+      return;
+    if (line >= reference_length) begin
+      fail($sformatf("case %s: no reference carrier for result %0d", case_name, line));
+      return;
+    end
+    reference_i = 16 * longint'($signed(reference[line][23:12]));
+    reference_q = 16 * longint'($signed(reference[line][11:0]));
+    ici_output_error += square(longint'($signed(eq_data_i)) - reference_i)
+                        + square(longint'($signed(eq_data_q)) - reference_q);
+    ici_input_error += square(16 * longint'($signed(carrier.sample_i)) - reference_i)
+                       + square(16 * longint'($signed(carrier.sample_q)) - reference_q);
+    ici_carriers++;
+  endfunction
+
   // figures
   int latency_max = 0;
   int rate_min_pct = 100;
@@ -511,6 +550,8 @@ module scorpius_ce_tb;
     carrier.branch = burst_branch;
     carrier.pilot = (k % 12) == 3 * int'(burst_symbol);
     carrier.compare = compare_enabled;
+    carrier.sample_i = fft_i;
+    carrier.sample_q = fft_q;
     pending.push_back(carrier);
     accepted_now = 1'b1;
   endfunction
@@ -645,6 +686,7 @@ module scorpius_ce_tb;
     output_count++;
     record_channel(carrier);
     if (carrier.compare) begin
+      if (ici_measure) measure_ici(carrier, expected_index);
       if (expected_index >= expected_length) begin
         fail($sformatf("case %s: result %0d is beyond the %0d expected lines", case_name,
                        expected_index, expected_length));
@@ -1070,7 +1112,7 @@ module scorpius_ce_tb;
     hresetn = 1'b0;
     repeat (3) @(posedge clk);
     monitor_on = 1'b1;
-    repeat (8) @(posedge hclk);
+    repeat (10) @(posedge hclk);
     #1;
     hresetn = 1'b1;
     rst_n = 1'b1;
@@ -1554,6 +1596,52 @@ module scorpius_ce_tb;
     read_expect(IRQ_STATUS, {29'd0, refused_count > 0, truncated_count > 0, accepted_count > 0});
   endtask
 
+  task automatic load_references(string name);
+    string path;
+    for (int n = 0; n < CASE_DEPTH; n++) reference[n] = '1;
+    path = {"tests/cases/", name, ".ref.hex"};
+    $readmemh(path, reference);
+    reference_length = -1;
+    for (int n = 0; n < CASE_DEPTH && reference_length < 0; n++) begin
+      if (reference[n] == '1) reference_length = n;
+    end
+    if (reference_length <= 0) begin
+      fail($sformatf("case %s: reference file missing, empty or without its end line", name));
+      finish_run();
+    end
+  endtask
+
+  // The canceller must bring the data carriers closer to the ICI-free
+  // carriers than the input was, once the tracker has settled.
+  task automatic test_ici_doppler(bit after_case);
+    real ratio_db;
+    load_references("ici_doppler");
+    ici_measure = 1'b1;
+    if (after_case) begin
+      settle_burst();
+      play_whole_case("ici_doppler");
+    end else begin
+      test_case("ici_doppler");
+    end
+    ici_measure = 1'b0;
+    if (reference_length != expected_length)
+      fail($sformatf("case ici_doppler: %0d reference lines for %0d expected lines",
+                     reference_length, expected_length));
+    if (ici_symbol != ICI_LAST_SYMBOL || ici_carriers == 0 || ici_input_error == 0) begin
+      fail($sformatf("case ici_doppler: %0d symbols and %0d carriers measured", ici_symbol + 1,
+                     ici_carriers));
+      return;
+    end
+    ratio_db = 10.0 * $log10(real'(ici_output_error) / real'(ici_input_error));
+    $display("ici_doppler: symbols %0d to %0d, %0d data carriers", ICI_FIRST_SYMBOL,
+             ICI_LAST_SYMBOL, ici_carriers);
+    $display("ici_doppler: input error %0d, output error %0d (1/256 LSB squared)",
+             ici_input_error, ici_output_error);
+    $display("ici_doppler: output error %0.2f dB against the input error", ratio_db);
+    if (ici_output_error >= ici_input_error)
+      fail($sformatf("case ici_doppler: the canceller raises the error by %0.2f dB", ratio_db));
+  endtask
+
   task automatic test_workload();
     power_on_reset();
     play_whole_case("workload");
@@ -1577,7 +1665,7 @@ module scorpius_ce_tb;
     hresetn = 1'b0;
     repeat (3) @(posedge clk);
     monitor_on = 1'b1;
-    repeat (8) @(posedge hclk);
+    repeat (10) @(posedge hclk);
     #1;
     bus_acquire();
     hresetn = 1'b1;
@@ -2066,6 +2154,8 @@ module scorpius_ce_tb;
     case (test_name)
       "workload": limit = 50000;
       "registers": limit = 40000;
+      "ici_doppler": limit = 90000;
+      "numeric_edges": limit = 120000;
       "bist": limit = 60000;
       "reset_core", "reset_fabric", "reset_both": limit = 400000;
       default: limit = 30000;
@@ -2079,8 +2169,13 @@ module scorpius_ce_tb;
     join_none
     case (test_name)
       "workload": test_workload();
-      "mode4k", "config_change", "truncated", "restart_noise", "static_noise", "numeric_edges":
+      "mode4k", "config_change", "truncated", "restart_noise", "static_noise":
         test_case(test_name);
+      "numeric_edges": begin
+        test_case(test_name);
+        test_ici_doppler(1'b1);
+      end
+      "ici_doppler": test_ici_doppler(1'b0);
       "registers": test_registers();
       "bist": test_bist();
       "reset_core", "reset_fabric", "reset_both":

@@ -790,10 +790,13 @@ module scorpius_ce_tb;
   typedef struct packed {
     longint      due;
     logic [63:0] data;
+    logic [63:0] held;
+    bit          held_known;
     logic [1:0]  mode;
   } bist_expectation_t;
 
-  // modes of an expected read
+  // modes of an expected read; a read in BIST_DIFFERENT must not return the
+  // data of a write that was not taken, and returns the word held before it
   localparam logic [1:0] BIST_EXACT = 2'd0;
   localparam logic [1:0] BIST_DIFFERENT = 2'd1;
   localparam logic [1:0] BIST_UNKNOWN = 2'd2;
@@ -822,9 +825,13 @@ module scorpius_ce_tb;
             bist_dout_expected = expectation.data;
           end
           BIST_DIFFERENT: begin
-            if (bist_dout == expectation.data)
+            if (bist_dout == expectation.data) begin
               fail($sformatf("BIST read returned %h, which was written while bist_ready was low",
                              bist_dout));
+            end else if (expectation.held_known) begin
+              bist_dout_known = 1'b1;
+              bist_dout_expected = expectation.held;
+            end
           end
           default: ;
         endcase
@@ -864,13 +871,16 @@ module scorpius_ce_tb;
       end else begin
         expectation.due = hclk_cycle + 3;
         expectation.data = '0;
+        expectation.held_known = 1'b1;
         expectation.mode = mode;
         for (int m = 0; m < MACROS; m++) begin
           if (enables[m]) begin
+            if (!macro_known[m][address]) expectation.held_known = 1'b0;
             if (!macro_known[m][address] && mode == BIST_EXACT) expectation.mode = BIST_UNKNOWN;
             expectation.data |= macro_shadow[m][address];
           end
         end
+        expectation.held = expectation.data;
         if (mode == BIST_DIFFERENT) expectation.data = data;
         bist_expectations.push_back(expectation);
       end
@@ -2016,6 +2026,161 @@ module scorpius_ce_tb;
     play_case(burst_line(6));
     drain();
     check_expected_count(expected_lines_of(6));
+    bist_resets();
+  endtask
+
+  // BIST writes around hresetn
+  // Each write has its own slot (macro slot % 6 at address 64 + slot / 6) and
+  // its own data. It must be found in its macro exactly when bist_ready was
+  // high at the hclk edge that ended its cycle. bist_ready is sampled 0.5 ns
+  // before that edge, so hresetn never falls later in the cycle than that.
+  localparam int ROUND_SLOTS = 40;
+  localparam int SESSION_ROUNDS = 6;
+  localparam int ENTRY_ROUNDS = 21;
+  localparam int RESET_SLOTS = (SESSION_ROUNDS + ENTRY_ROUNDS) * ROUND_SLOTS;
+
+  logic [63:0] slot_data [RESET_SLOTS];
+  bit          slot_taken [RESET_SLOTS];
+  int          slot_next = 0;
+  bit          ready_at_fall = 1'b0;
+  bit          round_released = 1'b0;
+  int          writes_refused = 0;
+
+  function automatic int slot_macro(int slot);
+    return slot % MACROS;
+  endfunction
+
+  function automatic logic [8:0] slot_address(int slot);
+    return 9'(64 + slot / MACROS);
+  endfunction
+
+  // bit 39 tells the writes of a round from the words written before it
+  function automatic logic [63:0] slot_pattern(int slot, bit round);
+    logic [63:0] value;
+    value = bist_pattern(slot_macro(slot), int'(slot_address(slot)));
+    value[51:40] = 12'(slot);
+    value[39] = round;
+    return value;
+  endfunction
+
+  task automatic slot_write(int slot);
+    logic [63:0] data;
+    data = slot_pattern(slot, 1'b1);
+    bist_men = 6'(1 << slot_macro(slot));
+    bist_wen = 1'b1;
+    bist_ren = 1'b0;
+    bist_addr = slot_address(slot);
+    bist_din = data;
+    #(HCLK_PERIOD - 1.5);
+    slot_data[slot] = data;
+    slot_taken[slot] = bist_ready;
+    if (bist_ready) begin
+      macro_shadow[slot_macro(slot)][slot_address(slot)] = data;
+      macro_known[slot_macro(slot)][slot_address(slot)] = 1'b1;
+    end else begin
+      writes_refused++;
+    end
+    @(posedge hclk);
+    #1;
+  endtask
+
+  // a write in every cycle until three have been taken after the release
+  task automatic round_writes(int first);
+    int taken_after;
+    taken_after = 0;
+    while (taken_after < 3 && slot_next < first + ROUND_SLOTS) begin
+      slot_write(slot_next);
+      if (round_released && slot_taken[slot_next]) taken_after++;
+      slot_next++;
+    end
+    bist_idle();
+  endtask
+
+  // hresetn after the delay, held for the minimum length and released 1 ns after an hclk edge
+  task automatic round_reset(realtime delay);
+    #(delay);
+    ready_at_fall = bist_ready;
+    hresetn = 1'b0;
+    #0.5;
+    if (bist_ready) fail("bist_ready still high 0.5 ns after hresetn fell");
+    #(RESET_LENGTH - 0.5);
+    next_hclk();
+    hresetn = 1'b1;
+    round_released = 1'b1;
+  endtask
+
+  task automatic round_read_back(int first);
+    for (int slot = first; slot < slot_next; slot++) begin
+      if (slot_taken[slot])
+        bist_command(6'(1 << slot_macro(slot)), 1'b0, slot_address(slot), '0);
+      else
+        bist_command(6'(1 << slot_macro(slot)), 1'b0, slot_address(slot), slot_data[slot],
+                     BIST_DIFFERENT);
+    end
+    bist_idle();
+    repeat (4) next_hclk();
+  endtask
+
+  task automatic bist_resets();
+    int first;
+    int reads_before;
+    int early_falls;
+
+    // entry, and every slot written while bist_ready is steady
+    next_hclk();
+    bist_en = 1'b1;
+    wait_bist_ready(2000);
+    for (int slot = 0; slot < RESET_SLOTS; slot++)
+      bist_command(6'(1 << slot_macro(slot)), 1'b1, slot_address(slot), slot_pattern(slot, 1'b0));
+    bist_idle();
+    reads_before = bist_reads_checked;
+
+    // hresetn in a session, at a later point of the hclk cycle in each round
+    for (int round = 0; round < SESSION_ROUNDS; round++) begin
+      first = slot_next;
+      round_released = 1'b0;
+      fork
+        round_writes(first);
+        round_reset((3 + round) * HCLK_PERIOD + 0.5 + 3.5 * round);
+      join
+      if (!ready_at_fall)
+        fail($sformatf("bench: hresetn of session round %0d fell outside BIST", round));
+      wait_bist_ready(200);
+      round_read_back(first);
+    end
+    bist_en = 1'b0;
+    check_bist_exit();
+
+    // hresetn 2 to 8 hclk cycles after bist_en rises, at three points of the
+    // cycle, which covers the grant of an entry from an idle core
+    early_falls = 0;
+    for (int round = 0; round < ENTRY_ROUNDS; round++) begin
+      wait_ready(4, 2000);
+      next_hclk();
+      first = slot_next;
+      round_released = 1'b0;
+      bist_en = 1'b1;
+      fork
+        round_writes(first);
+        round_reset((2 + round / 3) * HCLK_PERIOD + 2.5 + 6.5 * (round % 3));
+      join
+      if (!ready_at_fall) early_falls++;
+      wait_bist_ready(200);
+      round_read_back(first);
+      bist_en = 1'b0;
+      check_bist_exit();
+    end
+    if (early_falls == 0)
+      fail("bench: bist_ready had risen before every hresetn of the entry rounds");
+    if (bist_reads_checked != reads_before + slot_next)
+      fail($sformatf("%0d BIST reads checked after hresetn, %0d writes",
+                     bist_reads_checked - reads_before, slot_next));
+    $display("BIST writes around hresetn: %0d, %0d with bist_ready low, %0d entries reset early",
+             slot_next, writes_refused, early_falls);
+
+    wait_ready_rise(2000);
+    repeat (40) next_hclk();
+    read_expect(STATUS, 32'h20, 32'h60);
   endtask
 
   task automatic test_reset(int kind);

@@ -6,8 +6,11 @@ module tb_bist;
   logic rst_n = 1;
   logic core_reset_n;
 
-  always #10 hclk = ~hclk;
-  always #4.255 clk = ~clk;
+  // both clocks stop low while clocks_on is low
+  bit clocks_on = 1;
+
+  always #10 hclk = clocks_on ? ~hclk : 1'b0;
+  always #4.255 clk = clocks_on ? ~clk : 1'b0;
 
   logic        bist_en = 0;
   logic        bist_ready;
@@ -345,6 +348,70 @@ module tb_bist;
     end
   endtask
 
+  // power-up with a request left behind
+  // The port powers up in PORT_REQUEST with its request high, while
+  // bist_select and both stages of its synchronizer are low. With bist_en low
+  // throughout, the resets must end the request without any hand-over.
+  bit powerup_watch = 0;
+
+  always @(posedge bist_select) if (powerup_watch) fail("power-up: bist_select rose without bist_en");
+  always @(posedge bist_ready) if (powerup_watch) fail("power-up: bist_ready rose without bist_en");
+  always @(posedge bist_restart) if (powerup_watch) fail("power-up: bist_restart without a BIST session");
+
+  task automatic power_up_with_request(input realtime length);
+    int restarts_before;
+    traffic = 0;
+    bist_en = 0;
+    @(posedge hclk);
+    #1;
+    clocks_on = 0;
+    #30;
+
+    // start state, with both clocks stopped and both resets asserted
+    hresetn = 0;
+    rst_n = 0;
+    dut.u_port.state = dut.u_port.PORT_REQUEST;
+    dut.u_port.request = 1;
+    dut.bist_select = 0;
+    dut.u_port.u_select_sync.first_stage = 0;
+    dut.u_port.u_select_sync.second_stage = 0;
+    restarts_before = restarts;
+    powerup_watch = 1;
+    #1;
+    checks++;
+    if (dut.u_port.state != dut.u_port.PORT_REQUEST || dut.u_port.request !== 1 || dut.u_port.selected !== 0)
+      fail("power-up: the start state did not take");
+    clocks_on = 1;
+
+    // hold and release
+    #(length);
+    checks++;
+    if (dut.u_port.state != dut.u_port.PORT_IDLE || dut.u_port.request !== 0 || bist_ready !== 0)
+      fail($sformatf("power-up %0.0f ns: at the release port state %0d, request %b, bist_ready %b, expected idle, 0, 0",
+                     length, dut.u_port.state, dut.u_port.request, bist_ready));
+    rst_n = 1;
+    hresetn = 1;
+
+    // no hand-over follows
+    #100;
+    checks++;
+    if (bist_hold !== 0 || fft_ready !== 1)
+      fail($sformatf("power-up %0.0f ns: 100 ns after the release bist_hold %b, fft_ready %b", length, bist_hold, fft_ready));
+    repeat (100) @(posedge hclk);
+    #1;
+    checks++;
+    if (dut.u_port.state != dut.u_port.PORT_IDLE || dut.u_port.request !== 0 || bist_select !== 0)
+      fail($sformatf("power-up %0.0f ns: 2 us after the release port state %0d, request %b, bist_select %b",
+                     length, dut.u_port.state, dut.u_port.request, bist_select));
+    checks++;
+    if (bist_hold !== 0 || fft_ready !== 1)
+      fail($sformatf("power-up %0.0f ns: 2 us after the release bist_hold %b, fft_ready %b", length, bist_hold, fft_ready));
+    checks++;
+    if (restarts != restarts_before)
+      fail($sformatf("power-up %0.0f ns: %0d restarts without bist_en", length, restarts - restarts_before));
+    powerup_watch = 0;
+  endtask
+
   int kind;
   int offset;
   int restarts_before;
@@ -451,6 +518,10 @@ module tb_bist;
         wait_function($sformatf("exit sweep kind %0d offset %0d", kind, offset));
       end
     end
+
+    // request left by power-up, held for the power-up minimum and for 60 ns
+    power_up_with_request(200);
+    power_up_with_request(60);
 
     repeat (100) @(posedge clk);
     $display("tb_bist: %0d checks, %0d macro clock pulses, %0d core reads, %0d failures", checks, pulses, core_reads, errors);

@@ -202,10 +202,19 @@ proc macro_pin_bands { depth } {
 }
 
 # Every other placed cell is locked, so that only the given cells move.
+# A given cell that the floorplan fixed (a mouth buffer sized up) is freed for
+# the legalization and fixed again after it, or it would keep an overlap with
+# its fixed neighbour (DPL-0033 on flow-18, bist_write_data[12]_mouth_1
+# against bist_write_data[13]_mouth_1).
 proc legalize_cells { movable depth } {
   set keep [dict create]
+  set firm {}
   foreach inst $movable {
     dict set keep [$inst getName] 1
+    if { [$inst getPlacementStatus] eq "FIRM" } {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
+    }
   }
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -231,5 +240,8 @@ proc legalize_cells { movable depth } {
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
   }
 }

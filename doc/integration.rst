@@ -557,11 +557,15 @@ Views
 -----
 
 The hand-off views are written by ``make views`` from the flow's final routed
-database, ``6_final.odb``, into ``build/flow/views/``. Every view except the
-GDS comes from an OpenROAD session of its own that reads the database afresh,
-and the target fails if any file is missing or empty. The abstract, the
-timing models and the constraints are also committed under ``views/``, and
-sign-off compares them with the ones that each full run builds.
+database, ``6_final.odb``, into ``build/flow/views/``, after sign-off's own
+extraction of that database (``make final-parasitics``). Every view except
+the GDS and the SPEF files comes from an OpenROAD session of its own that
+reads the database afresh, and the target fails if any file is missing or
+empty. The abstract, the timing models and the constraints are also
+committed under ``views/``, and sign-off compares them with the ones that
+each full run builds. The views committed with Release 1.0 were written
+before the early models and on one nominal extraction for all three
+corners. The next full run's views replace them.
 
 .. list-table::
    :header-rows: 1
@@ -583,13 +587,24 @@ sign-off compares them with the ones that each full run builds.
      - ``write_verilog -include_pwr_gnd`` with every cell
    * - scorpius_ce_slow.spef, scorpius_ce_typ.spef, scorpius_ce_fast.spef
      - parasitics
-     - OpenRCX with the platform's extraction rules
+     - sign-off's extraction at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
    * - scorpius_ce_slow.lib, scorpius_ce_typ.lib, scorpius_ce_fast.lib
-     - timing models
-     - ``write_timing_model``, in one session for each corner
+     - timing models, latest clock-to-output arrival
+     - ``write_timing_model``, in one session for each corner on that corner's SPEF
+   * - scorpius_ce_slow_early.lib, scorpius_ce_typ_early.lib, scorpius_ce_fast_early.lib
+     - timing models, earliest clock-to-output arrival
+     - the same model with each clock-to-output arc moved to the earliest arrival, in the same session
    * - scorpius_ce_func.sdc, scorpius_ce_scan_shift.sdc
      - constraints
      - ``write_sdc`` after reading the mode's constraints on the final database
+
+Each corner's SPEF is sign-off's own extraction of the final database at that
+corner, taken from a parasitics-only sign-off run
+(``signoff run --only parasitics``) after the last finish. Sign-off extracts
+the layout once at nominal and scales its capacitance by 1.12 at slow and
+0.88 at fast, so the models carry the wire delays that sign-off times. The
+typical SPEF is the nominal extraction, which ``make power`` reads as well
+within ``make signoff``.
 
 Each timing model is written with only its own corner's libraries loaded:
 slow_1p08V_125C for the standard cells and the macro, typ_1p20V_25C for
@@ -606,26 +621,44 @@ exception between hclk and clk is stated at the ``bist_en`` port in these
 sessions, because the model launches every input without a clock. test_mode
 and scan_en are held low, so the models have no scan arcs.
 
-The models carry no derate and no clock uncertainty. Their clock-to-output
-arcs give the latest arrival only, and the earliest arrival is up to 1.50 ns
-sooner at slow and 0.83 ns sooner at fast (``bist_dout[42]``), so hold at a
-neighbour rests on the block's minimum output delay of 0 ns. VDD and VSS
-appear in the models as input pins.
+The models carry no derate and no clock uncertainty. Their setup and hold
+arcs are the worst over the block's registers. ``write_timing_model`` gives
+each clock-to-output arc the latest arrival only, and one Liberty arc holds
+one delay, so each corner has two models. The early model is the plain model
+with every clock-to-output arc moved to the earliest arrival of the same
+session. Its output slew tables stay those of the latest path. The chip
+reads the plain model as the corner's maximum library and the early model as
+its minimum library, in OpenSTA for example::
 
-The platform's extraction rules hold one process corner, at nominal, so the
-three SPEF files are one extraction written under each corner's name. The
-views session stops if the rules ever hold more than one. Sign-off extracts
-the slow corner with maximum and the fast corner with minimum parasitics, so
-its slacks can differ slightly from those that these views give.
+   read_liberty -corner fast -max scorpius_ce_fast.lib
+   read_liberty -corner fast -min scorpius_ce_fast_early.lib
+
+Setup at a neighbour then uses the latest and hold the earliest arrival. A
+chip that loads only the plain model checks hold against the latest arrival.
+On flow-16's database, with one nominal extraction for every corner, the
+earliest arrival came up to 1.50 ns before the latest at slow and 0.83 ns at
+fast (``bist_dout[42]``), so such a check can pass by that much where the
+block's output would fail it. VDD and VSS appear in the models as input
+pins.
 
 ``make check-views`` reads the views back. It loads the abstract in OpenROAD
-and compares its size, origin, every pin's edge, layer and rectangle, and its
-OVERLAP outline with the database. At each corner it compares every setup,
-hold and clock-to-output figure of the model with the block's own timing in
-a session with the same database, SPEF, constraints and libraries, within 2%
-or 5 ps, and it fails on an arc that either side lacks. A copy of the
+and compares its size, origin, every pin's edge, layer and rectangle, and
+its OVERLAP outline with the database. At each corner it checks that the
+SPEF is sign-off's extraction of that corner and that it gives parasitics to
+every loaded net of the database, which a SPEF of another database would
+not. It then compares every setup, hold and clock-to-output figure of both
+models with the block's own timing in a session with the same database,
+SPEF, constraints and libraries, within 2% or 5 ps, the plain model's
+clock-to-output against the latest arrival and the early model's against the
+earliest, and it fails on an arc that either side lacks. A copy of the
 abstract with ``fft_valid`` moved 10 um off the west edge, and a fast model
-with the slow model's ``fft_ready`` arcs, each made it fail.
+with the slow model's ``fft_ready`` arcs, each made it fail. On flow-18's
+first finished database, a fast SPEF that was sign-off's slow extraction
+failed the extraction check, a fast model written on the slow SPEF failed
+907 of 923 figures, and an early model that was a copy of the plain model
+failed 194 of 923, every one a clock-to-output arc. That database, taken
+before its ECO rounds, also failed the annotation check at every corner on
+the 16 loaded nets that sign-off's parasitics check names there.
 
 The constraints of each mode are written as read on the final database, so
 the port budgets refer to a register clock pin near the mean arrival of the

@@ -257,42 +257,25 @@ switch $step {
   }
 
   parasitics {
-    read_db $::env(VIEWS_ODB)
-
-    # Extraction needs detailed wires. A database without them gives views
-    # for a trial only, with VIEWS_PARASITICS=placement asked for by name.
-    set first $views/${design}_[lindex $corners 0].spef
+    # Each corner's SPEF is sign-off's own extraction at that corner, whose
+    # capacitance is the nominal one scaled for slow and fast.
     if { $::env(VIEWS_PARASITICS) eq "placement" } {
+      read_db $::env(VIEWS_ODB)
       source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+      set first $views/${design}_[lindex $corners 0].spef
       estimate_parasitics -placement -spef_file $first
       utl::warn FLW 762 "parasitics estimated from placement, not extracted"
+      foreach corner [lrange $corners 1 end] {
+        file copy -force $first $views/${design}_$corner.spef
+      }
     } else {
-      set routed 0
-      foreach net [[ord::get_db_block] getNets] {
-        if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-          set routed 1
-          break
+      foreach corner $corners spef $::env(VIEWS_SPEFS) {
+        if { $spef eq "" || ![file isfile $spef] || [file size $spef] == 0 } {
+          utl::error FLW 763 "no sign-off extraction for the $corner corner ($spef); make final-parasitics writes it"
         }
+        file copy -force $spef $views/${design}_$corner.spef
+        utl::info FLW 779 "$corner parasitics: $spef"
       }
-      if { !$routed } {
-        utl::error FLW 763 "the database has no routed signal net to extract"
-      }
-
-      # The platform's rules hold one process corner, so every corner's file
-      # is the same extraction. Rules with more models would need an
-      # ext_model_index for each corner.
-      set rules [open $::env(VIEWS_RCX)]
-      set models [regexp -all -line {^DensityModel\s} [read $rules]]
-      close $rules
-      if { $models != 1 } {
-        utl::error FLW 779 "the extraction rules hold $models process corners, the views expect one"
-      }
-      define_process_corner -ext_model_index 0 nominal
-      extract_parasitics -ext_model_file $::env(VIEWS_RCX)
-      write_spef $first
-    }
-    foreach corner [lrange $corners 1 end] {
-      file copy -force $first $views/${design}_$corner.spef
     }
   }
 
@@ -329,7 +312,85 @@ switch $step {
     set_clock_latency -source 0 [all_clocks]
     report_worst_slack -max
     report_worst_slack -min
-    write_timing_model -library_name ${design}_$step -cell_name $design $views/${design}_$step.lib
+    set model $views/${design}_$step.lib
+    write_timing_model -library_name ${design}_$step -cell_name $design $model
+
+    # write_timing_model gives each clock-to-output arc the latest arrival
+    # alone. The early model is the same model with those arcs moved to the
+    # earliest arrival, for the chip's minimum analysis. Both arrivals are
+    # read here without derates, as the model was written.
+    unset_timing_derate
+    set moves {}
+    foreach port [get_ports -filter "direction == output"] {
+      foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+          set related [get_full_name $source]
+          if { [llength [get_ports -quiet $related]] == 0 } {
+            continue
+          }
+          foreach clock_edge {rise fall} {
+            foreach edge {rise fall} {
+              # a search frees the paths of the one before
+              set arrivals {}
+              foreach delay {max min} {
+                foreach path [find_timing_paths -${clock_edge}_from $clock -${edge}_to $port -path_delay $delay] {
+                  dict set arrivals $delay [$path data_arrival_time]
+                }
+              }
+              if { [dict size $arrivals] == 0 } {
+                continue
+              }
+              if { [dict size $arrivals] == 1 } {
+                utl::error FLW 791 "[get_full_name $port] from $related $clock_edge has only one of its arrivals"
+              }
+              set move [sta::time_sta_ui [expr { [dict get $arrivals min] - [dict get $arrivals max] }]]
+              dict set moves [list [get_full_name $port] $related $clock_edge $edge] $move
+            }
+          }
+        }
+      }
+    }
+
+    set input [open $model]
+    set output [open $views/${design}_${step}_early.lib w]
+    set pin ""
+    set related ""
+    set type ""
+    set group ""
+    set moved {}
+    while { [gets $input line] >= 0 } {
+      if { [regexp {^library \(} $line] } {
+        set line "library (${design}_${step}_early) \{"
+      } elseif { [regexp {^(\s*)comment\s*:} $line -> indent] } {
+        set line "${indent}comment : \"the model of ${design}_$step with the earliest clock-to-output arrivals, written by flow/views.tcl\";"
+      } elseif { [regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin] } {
+      } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related] } {
+      } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type] } {
+      } elseif { [regexp {^\s*(\w+)\(.*\)\s*\{\s*$} $line -> group] } {
+        if { $group eq "timing" } {
+          set related ""
+          set type ""
+        }
+      } elseif { $type in {rising_edge falling_edge} && $group in {cell_rise cell_fall}
+                 && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent values] } {
+        set key [list $pin $related [string map {rising_edge rise falling_edge fall} $type] \
+          [string map {cell_rise rise cell_fall fall} $group]]
+        if { ![dict exists $moves $key] } {
+          utl::error FLW 792 "the model's arc $key has no arrival in the block"
+        }
+        set move [dict get $moves $key]
+        set line "${indent}values(\"[join [lmap value [split $values ,] { format %.5f [expr { $value + $move }] }] ,]\");"
+        dict set moved $key $move
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if { [dict size $moved] == 0 || [dict size $moved] != [dict size $moves] } {
+      utl::error FLW 793 "[dict size $moves] clock-to-output arrivals in the block, [dict size $moved] arcs moved in the model"
+    }
+    set earliest [tcl::mathfunc::min {*}[dict values $moved]]
+    utl::info FLW 794 [format "early model: %d clock-to-output arcs moved, by up to %.3f ns" [dict size $moved] [expr { -$earliest }]]
   }
 
   func -

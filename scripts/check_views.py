@@ -1,15 +1,19 @@
 """Reads the hand-off views back against the database they were written from.
 
     python3 scripts/check_views.py --views DIR --odb 6_final.odb --sdc constraints/scorpius_ce_func.sdc \
-        --corner slow "STDCELL.lib MACRO.lib" --corner typ "..." --corner fast "..."
+        --corner slow "STDCELL.lib MACRO.lib" SIGNOFF.spef --corner typ ... --corner fast ...
 
-The abstract is loaded with read_lef beside the database, and each corner's
-timing model is compared with the block's own timing at that corner. Prints
-one line a check and ends with VIEWS PASS or VIEWS FAIL (exit 1). A check that
-cannot be made counts as failed.
+The abstract is loaded with read_lef beside the database. Each corner's SPEF
+must be the sign-off extraction named for it and give parasitics to every
+loaded net of the database, and each corner's two timing models are compared
+with the block's own timing on that SPEF: the model with the latest
+clock-to-output arrivals and the early model with the earliest. Prints one line a check and ends with
+VIEWS PASS or VIEWS FAIL (exit 1). A check that cannot be made counts as
+failed.
 """
 import argparse
 import bisect
+import filecmp
 import os
 import re
 import subprocess
@@ -71,6 +75,30 @@ foreach library {{{libs}}} {{
 }}
 read_db {odb}
 read_spef {spef}
+
+# loaded nets that the SPEF leaves without parasitics, in whole or in part,
+# by the drivers and loads that the annotation report names
+with_output_to_variable annotation {{ report_parasitic_annotation -report_unannotated }}
+set unannotated {{}}
+set reported 0
+foreach line [split $annotation "\n"] {{
+  if {{[regexp {{^Found \d+ }} $line]}} {{
+    incr reported
+  }} elseif {{[regexp {{^\s+(\S+)$}} $line -> name]}} {{
+    set pin [sta::find_pin $name]
+    if {{$pin eq "NULL"}} {{
+      puts "readback unannotated_unknown $name"
+      continue
+    }}
+    set net [$pin net]
+    if {{$net ne "NULL" && [llength [sta::net_load_pins $net]] > 0}} {{
+      dict set unannotated [get_full_name $net] 1
+    }}
+  }}
+}}
+if {{$reported == 2}} {{
+  puts "readback unannotated [dict size $unannotated] [dict keys $unannotated]"
+}}
 rename set_driving_cell {{}}
 proc set_driving_cell {{ args }} {{ }}
 set ::clock_tree_built 1
@@ -428,57 +456,147 @@ def agrees(model, block):
     return abs(model - block) <= max(TOLERANCE * abs(block), FLOOR_NS)
 
 
-def check_corner(args, work, corner, libraries):
-    model_path = os.path.join(args.views, f"{DESIGN}_{corner}.lib")
-    spef = os.path.join(args.views, f"{DESIGN}_{corner}.spef")
-    missing = [path for path in [model_path, spef] + libraries if not os.path.isfile(path)]
-    if missing:
-        check(f"timing/{corner}/files", False, "missing: " + ", ".join(missing))
-        return
-    root, unparsed = read_liberty(model_path)
-    check(f"timing/{corner}/parse", not unparsed,
-          f"{len(unparsed)} unparsed lines, first {unparsed[0]}" if unparsed else f"{model_path} read whole")
+def read_model(corner, label, path, libraries):
+    """The model's arcs, pin directions and pin capacitances, or None where it cannot be read."""
+    name = f"timing/{corner}/{label}"
+    root, unparsed = read_liberty(path)
+    check(f"{name}/parse", not unparsed,
+          f"{len(unparsed)} unparsed lines, first {unparsed[0]}" if unparsed else f"{path} read whole")
     if unparsed:
-        return
+        return None
     libraries_found = [group for group in root.groups if group.kind == "library"]
     if len(libraries_found) != 1:
-        check(f"timing/{corner}/library", False, f"{len(libraries_found)} library groups")
-        return
+        check(f"{name}/library", False, f"{len(libraries_found)} library groups")
+        return None
     library = libraries_found[0]
     units = (library.attributes.get("time_unit"), library.attributes.get("capacitive_load_unit"))
-    check(f"timing/{corner}/units", units == ("1ns", "1,pF"), f"time {units[0]}, capacitance {units[1]}")
+    check(f"{name}/units", units == ("1ns", "1,pF"), f"time {units[0]}, capacitance {units[1]}")
     if units != ("1ns", "1,pF"):
-        return
+        return None
     standard = operating_point(libraries[0])
     point = {key: float(library.attributes[key]) for key in ("nom_voltage", "nom_temperature")
              if key in library.attributes}
-    check(f"timing/{corner}/operating_point", point == standard and len(point) == 2,
+    check(f"{name}/operating_point", point == standard and len(point) == 2,
           f"model {point.get('nom_voltage')} V {point.get('nom_temperature')} C,"
           f" {os.path.basename(libraries[0])} {standard.get('nom_voltage')} V {standard.get('nom_temperature')} C")
     arcs, directions, capacitance = model_arcs(library)
     if arcs is None:
-        check(f"timing/{corner}/cell", False, f"no single cell {DESIGN} in {model_path}")
+        check(f"{name}/cell", False, f"no single cell {DESIGN} in {path}")
+        return None
+    return arcs, directions, capacitance
+
+
+def compare_model(corner, label, model, ports, inputs, outputs, delay):
+    """Each setup, hold and clock-to-output figure of the model against the block's, the latter at the
+    latest arrival (delay "max") or the earliest ("min")."""
+    name = f"timing/{corner}/{label}"
+    arcs, directions, capacitance = model
+
+    # ports and their directions
+    # write_timing_model declares the supply ports as plain inputs
+    supplies = sorted(port for port, direction in ports.items()
+                      if direction in ("power", "ground") and directions.get(port) == "input")
+    wrong = [f"{port} {direction}, model {directions.get(port)}" for port, direction in sorted(ports.items())
+             if directions.get(port) != direction and port not in supplies]
+    wrong += [f"{port} is not a port of the block" for port in sorted(set(directions) - set(ports))]
+    check(f"{name}/ports", not wrong, "; ".join(wrong[:5]) if wrong else
+          f"{len(ports)} ports with their directions" + (f", {' and '.join(supplies)} as inputs" if supplies else ""))
+
+    # clock to output at the SDC's load, with the model pin's own capacitance,
+    # which the chip's timer adds to the net
+    figures = dict(inputs)
+    for key, entry in outputs.items():
+        if delay in entry:
+            figures[key] = (entry[delay], f"load {entry['load']:.4f} pF")
+
+    counts = {}
+    worst = {}
+    problems = []
+    for key, (value, where) in sorted(figures.items()):
+        port, clock, timing_type, edge = key
+        kind = timing_type.split("_")[0] if "edge" not in timing_type else "clock-to-output"
+        text = f"{port} {timing_type} {clock} {edge}"
+        if clock.startswith("inside:"):
+            problems.append(f"{text}: the block's clock {clock[7:]} has no port, so the model has no arc")
+            continue
+        tables = arcs.get((port, clock, timing_type))
+        if tables is None or edge not in tables:
+            problems.append(f"{text}: missing arc (block {value:.4f} ns)")
+            continue
+        table = tables[edge]
+        if isinstance(table, tuple):
+            load = float(where.split()[1]) + capacitance.get(port, 0.0)
+            figure = interpolate(table[0], table[1], load)
+        else:
+            figure = table
+        difference = figure - value
+        counts[kind] = counts.get(kind, 0) + 1
+        share = abs(difference) / abs(value) if value else float("inf")
+        if kind not in worst or abs(difference) > abs(worst[kind][0]):
+            worst[kind] = (difference, share, text)
+        if not agrees(figure, value):
+            problems.append(f"{text}: model {figure:.4f} ns, block {value:.4f} ns"
+                            f" ({difference:+.4f} ns, {100 * share:.1f}%, {where})")
+    compared = {(port, clock, timing_type) for port, clock, timing_type, edge in figures}
+    for (port, clock, timing_type), tables in sorted(arcs.items()):
+        if timing_type in ("min_clock_tree_path", "max_clock_tree_path"):
+            continue
+        if (port, clock, timing_type) not in compared:
+            problems.append(f"{port} {timing_type} {clock}: an arc of the model with no path in the block")
+    summary = ", ".join(f"{counts.get(kind, 0)} {kind}" for kind in ("setup", "hold", "clock-to-output"))
+    arrival = "latest" if delay == "max" else "earliest"
+    largest = "; ".join(f"largest {kind} difference {difference * 1000:+.1f} ps ({100 * share:.2f}%) at {text}"
+                        for kind, (difference, share, text) in sorted(worst.items()))
+    check(f"{name}/arcs", not problems and bool(counts.get("clock-to-output")),
+          f"{summary} figures, clock to output at the {arrival} arrival, within {100 * TOLERANCE:.0f}%"
+          f" or {FLOOR_NS * 1000:.0f} ps; {largest}" if not problems else f"{len(problems)} of {len(figures)} figures")
+    for problem in problems:
+        print(f"      {problem}")
+
+
+def check_corner(args, work, corner, libraries, extraction):
+    model_path = os.path.join(args.views, f"{DESIGN}_{corner}.lib")
+    early_path = os.path.join(args.views, f"{DESIGN}_{corner}_early.lib")
+    spef = os.path.join(args.views, f"{DESIGN}_{corner}.spef")
+    missing = [path for path in [model_path, early_path, spef, extraction] + libraries if not os.path.isfile(path)]
+    if missing:
+        check(f"timing/{corner}/files", False, "missing: " + ", ".join(missing))
         return
 
-    script = TIMING_SESSION.format(libs=" ".join(libraries), odb=args.odb, spef=spef, sdc=args.sdc)
+    # the corner's SPEF is sign-off's extraction at that corner
+    same = filecmp.cmp(spef, extraction, shallow=False)
+    check(f"timing/{corner}/extraction", same,
+          f"{os.path.basename(spef)} is {extraction}" if same else f"{os.path.basename(spef)} differs from {extraction}")
+
+    models = {}
+    for label, path in (("model", model_path), ("early", early_path)):
+        models[label] = read_model(corner, label, path, libraries)
+
+    # the block's own timing on sign-off's extraction
+    script = TIMING_SESSION.format(libs=" ".join(libraries), odb=args.odb, spef=extraction, sdc=args.sdc)
     lines = run_openroad(script, work, f"timing_{corner}", args.threads)
     if lines is None:
         return
     ports = {}
-    figures = {}
+    inputs = {}
     unclocked = []
-    spread = []
     outputs = {}
+    unannotated = None
+    unknown = []
     for line in lines:
         words = line.split()
         if len(words) < 2 or words[0] != "readback":
             continue
         if words[1] == "port":
             ports[words[2]] = words[3]
+        elif words[1] == "unannotated":
+            unannotated = (int(words[2]), [word.strip('{}') for word in words[3:]])
+        elif words[1] == "unannotated_unknown":
+            unknown.append(words[2])
         elif words[1] == "input":
             name, kind, edge, clock, clock_edge, value, endpoint = words[2:9]
             timing_type = f"{kind}_{'rising' if clock_edge == 'rise' else 'falling'}"
-            figures[(name, clock, timing_type, edge)] = (float(value), endpoint)
+            inputs[(name, clock, timing_type, edge)] = (float(value), endpoint)
         elif words[1] == "unclocked":
             unclocked.append(f"{words[2]} {words[3]} {words[4]} ({words[5]})")
         elif words[1] == "output":
@@ -488,72 +606,24 @@ def check_corner(args, work, corner, libraries):
             entry[delay] = max(entry.get(delay, float("-inf")), float(value)) if delay == "max" \
                 else min(entry.get(delay, float("inf")), float(value))
 
-    # ports and their directions
-    # write_timing_model declares the supply ports as plain inputs
-    supplies = sorted(name for name, direction in ports.items()
-                      if direction in ("power", "ground") and directions.get(name) == "input")
-    wrong = [f"{name} {direction}, model {directions.get(name)}" for name, direction in sorted(ports.items())
-             if directions.get(name) != direction and name not in supplies]
-    wrong += [f"{name} is not a port of the block" for name in sorted(set(directions) - set(ports))]
-    check(f"timing/{corner}/ports", not wrong, "; ".join(wrong[:5]) if wrong else
-          f"{len(ports)} ports with their directions" + (f", {' and '.join(supplies)} as inputs" if supplies else ""))
-
-    # clock to output at the SDC's load, with the model pin's own capacitance,
-    # which the chip's timer adds to the net
-    for key, entry in outputs.items():
-        if "max" in entry:
-            figures[key] = (entry["max"], f"load {entry['load']:.4f} pF")
-            if "min" in entry:
-                spread.append((entry["max"] - entry["min"], key[0]))
-
-    counts = {}
-    worst = {}
-    problems = []
-    for key, (value, where) in sorted(figures.items()):
-        name, clock, timing_type, edge = key
-        kind = timing_type.split("_")[0] if "edge" not in timing_type else "clock-to-output"
-        label = f"{name} {timing_type} {clock} {edge}"
-        if clock.startswith("inside:"):
-            problems.append(f"{label}: the block's clock {clock[7:]} has no port, so the model has no arc")
-            continue
-        tables = arcs.get((name, clock, timing_type))
-        if tables is None or edge not in tables:
-            problems.append(f"{label}: missing arc (block {value:.4f} ns)")
-            continue
-        table = tables[edge]
-        if isinstance(table, tuple):
-            load = float(where.split()[1]) + capacitance.get(name, 0.0)
-            model = interpolate(table[0], table[1], load)
-        else:
-            model = table
-        difference = model - value
-        counts[kind] = counts.get(kind, 0) + 1
-        share = abs(difference) / abs(value) if value else float("inf")
-        if kind not in worst or abs(difference) > abs(worst[kind][0]):
-            worst[kind] = (difference, share, label)
-        if not agrees(model, value):
-            problems.append(f"{label}: model {model:.4f} ns, block {value:.4f} ns"
-                            f" ({difference:+.4f} ns, {100 * share:.1f}%, {where})")
-    compared = {(name, clock, timing_type) for name, clock, timing_type, edge in figures}
-    for (name, clock, timing_type), tables in sorted(arcs.items()):
-        if timing_type in ("min_clock_tree_path", "max_clock_tree_path"):
-            continue
-        if (name, clock, timing_type) not in compared:
-            problems.append(f"{name} {timing_type} {clock}: an arc of the model with no path in the block")
-    summary = ", ".join(f"{counts.get(kind, 0)} {kind}" for kind in ("setup", "hold", "clock-to-output"))
-    largest = "; ".join(f"largest {kind} difference {difference * 1000:+.1f} ps ({100 * share:.2f}%) at {label}"
-                        for kind, (difference, share, label) in sorted(worst.items()))
-    check(f"timing/{corner}/arcs", not problems and bool(counts),
-          f"{summary} figures within {100 * TOLERANCE:.0f}% or {FLOOR_NS * 1000:.0f} ps; {largest}"
-          if not problems else f"{len(problems)} of {len(figures)} figures")
-    for problem in problems:
-        print(f"      {problem}")
+    if unannotated is None or unknown:
+        check(f"timing/{corner}/annotation", False, "no annotation report" if unannotated is None else
+              f"pins of the annotation report not in the database: {' '.join(unknown[:5])}")
+    else:
+        count, nets = unannotated
+        check(f"timing/{corner}/annotation", count == 0, "every loaded net has parasitics" if count == 0 else
+              f"{count} loaded nets without parasitics in whole or in part: {' '.join(nets[:8])}"
+              + (f" and {count - 8} more" if count > 8 else ""))
+    for label, delay in (("model", "max"), ("early", "min")):
+        if models[label] is not None:
+            compare_model(corner, label, models[label], ports, inputs, outputs, delay)
     if unclocked:
         note(f"timing/{corner}/unclocked", f"paths with no capture clock, which no arc can carry: {', '.join(unclocked)}")
+    spread = [(entry["max"] - entry["min"], key[0]) for key, entry in outputs.items() if "max" in entry and "min" in entry]
     if spread:
         gap, name = max(spread)
-        note(f"timing/{corner}/earliest", f"the model's clock-to-output is the latest arrival; the earliest is up to"
-             f" {gap * 1000:.0f} ps sooner ({name})")
+        note(f"timing/{corner}/spread", f"the earliest clock-to-output arrival is up to {gap * 1000:.0f} ps"
+             f" before the latest ({name})")
 
 
 def main():
@@ -561,7 +631,8 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--corner", nargs=2, action="append", metavar=("NAME", "LIBRARIES"), default=[])
+    parser.add_argument("--corner", nargs=3, action="append", metavar=("NAME", "LIBRARIES", "EXTRACTION"),
+                        default=[], help="a corner, its libraries and sign-off's SPEF of it")
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--work", help="folder for the sessions' scripts and logs (default: VIEWS/check)")
     args = parser.parse_args()
@@ -577,8 +648,8 @@ def main():
         check_abstract(args, work)
         if not args.corner:
             check("timing", False, "no corner given")
-        for corner, libraries in args.corner:
-            check_corner(args, work, corner, libraries.split())
+        for corner, libraries, extraction in args.corner:
+            check_corner(args, work, corner, libraries.split(), os.path.abspath(extraction))
 
     print(f"VIEWS {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0

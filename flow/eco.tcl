@@ -313,7 +313,9 @@ utl::info FLW 790 "ECO nets: [dict size $old_paths] routed again along their old
 # guides of its own over every gcell of its pins' box, widened by two gcells:
 # every signal layer off the macros, and Metal4 and Metal5 over them. From the
 # global router's guides the detailed router left Metal4 shorts with the
-# macros' supply stripes (flow-14).
+# macros' supply stripes (flow-14). Over a macro's pin-edge band, where the
+# VDD! stripes stand densest, the guides take Metal5 alone: flow-18 left a
+# Metal4 short there between clknet_leaf_2_hclk and a VDD! stripe.
 proc inside_macro { box macros } {
   foreach macro $macros {
     if { [lindex $box 0] >= [$macro xMin] && [lindex $box 2] <= [$macro xMax] \
@@ -324,8 +326,19 @@ proc inside_macro { box macros } {
   return 0
 }
 
+proc crosses_band { box bands } {
+  foreach band $bands {
+    if { [lindex $box 0] < [lindex $band 2] && [lindex $box 2] > [lindex $band 0] \
+      && [lindex $box 1] < [lindex $band 3] && [lindex $box 3] > [lindex $band 1] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set metal4 [lindex $signal_layers 3]
 set metal5 [lindex $signal_layers 4]
+set pin_edge_bands [macro_pin_edge_bands $::macro_metal4_band]
 set guided 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -361,7 +374,9 @@ foreach name [dict keys $touched] {
       set tile [list $x $y [expr { $x + $gcell }] [expr { $y + $gcell }]]
       set rect [odb::Rect]
       $rect init {*}$tile
-      if { [inside_macro $tile $macro_boxes] } {
+      if { [inside_macro $tile $macro_boxes] && [crosses_band $tile $pin_edge_bands] } {
+        set layers [list $metal5]
+      } elseif { [inside_macro $tile $macro_boxes] } {
         set layers [list $metal4 $metal5]
       } else {
         set layers $signal_layers

@@ -9,6 +9,13 @@ its IR drop, DRC and LVS pass on this database, and so do the power targets.
 The block is released with one miss open and is not signed off: the bench
 catches 25 of 30 drawn mutants where the bar asks for 26.
 
+Release 1.0 is built from the RTL before three later mends: the
+inter-carrier interference canceller's sign, the BIST port's condition for
+taking a command, and its return to idle in reset. Its layout and views
+therefore do not match the present RTL. The layout of the mended RTL is run
+flow-18, which has not yet finished, and the views under ``views/`` stay
+Release 1.0's until it does.
+
 Source
 ------
 

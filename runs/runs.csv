@@ -69,3 +69,7 @@ flow-16,final,6_final,0.104,0.00,-0.003,0,0,n/a,s25 second ECO round on sign-off
 flow-16,final,6_final,0.104,0.00,0.050,0,0,1132310,s26 third ECO round (7 delay cells; 13 nets); timing and electrical pass; release run build/signoff/release_s26
 flow-17,final,5_3_fillcell,n/a,n/a,n/a,0,0,n/a,make signoff from a clean clone at f1a0b24; route equal to flow-15's (same SHA-256); stopped at the ECO on a Makefile fault (eco rule above ECO_STAGE's default); 1 h 42 min
 flow-17,final,6_final,0.104,0.00,0.050,0,0,1132307,make signoff resumed at 3e44c47 and 4edd5be; three ECO rounds; final database equal to flow-16's s26; release run SIGNOFF FAIL (29 passed; mutants failed); own checks pass; 3 h 34 min in all
+flow-18,mended (canceller sign; BIST take and reset),5_1_grt,0.201,0.00,0.039,0,n/a,849903,make signoff from a clean clone at 38d3213; global route after repair at slow; hold 0.046 ns at fast; synthesized area
+flow-18,mended (canceller sign; BIST take and reset),5_3_fillcell,n/a,n/a,n/a,0,0,n/a,detailed route 0 violations and 0 antenna nets in 73 min; repeated after a change to eco_limits.tcl with the same SHA-256 (a925eb349526eda1)
+flow-18,mended (canceller sign; BIST take and reset),5_4_eco,0.101,0.00,0.051,0,n/a,n/a,first ECO round on sign-off's parasitics (before -2.994 ns at 6 endpoints); stopped at DPL-0033 (FIRM mouth buffer sized up); fixed in efd0f1f
+flow-18,mended (canceller sign; BIST take and reset),5_4_eco,0.101,0.00,0.051,0,3,n/a,second attempt at 7ae19aa; ECO route left a Metal4 short of clknet_leaf_2_hclk with a macro VDD! stripe (3 violations); guides fixed in 28bba47

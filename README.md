@@ -11,32 +11,44 @@ SG13G2 with a 117.5 MHz core clock, a 50 MHz AHB-Lite fabric clock and six
 
 ![Routed layout of run flow-17](doc/images/routed.png)
 
-The picture is the routed design of run flow-17, the release database: the six macros as three
+The picture is the routed design of run flow-17, the Release 1.0 database: the six macros as three
 pairs in one column on the west edge, each pair's channel wires leaving east
 through its mouth, the PLL keep-out at the north-east corner, and the
 standard cells east of the column.
 
-## Release 1.0
+## Release 1.0 and the RTL after it
 
-This is Release 1.0 of the block, built by `make signoff` from a clean
-checkout (run flow-17, finished at commit 4edd5be). The block is released with one
-miss open and is **not signed off**: the run's release sign-off gives
-SIGNOFF FAIL, with 29 checks passed and only `mutants` failed, because 25
-of 30 mutants are caught where the bar asks for 26. Timing, electrical,
-layout, DRC, LVS, power and the project's own checks pass. The miss stands
-in `signoff/pending` with its figure, and `doc/release.rst` records the
-release.
+Release 1.0 of the block was built by `make signoff` from a clean checkout
+(run flow-17, finished at commit 4edd5be) and is **not signed off**: its
+release sign-off gives SIGNOFF FAIL, with 29 checks passed and only
+`mutants` failed. `doc/release.rst` records it.
+
+The RTL has changed since, to mend three defects of Release 1.0: the
+inter-carrier interference canceller added the first-order interference
+instead of removing it, a BIST write presented in the first cycles of
+hresetn could reach a macro, and a power-up state could run the BIST
+hand-over without `bist_en`. The layout of the mended RTL, run flow-18, has
+not reached its end. Its first ECO round leaves three router violations, a
+Metal4 short of one hclk tree net with a macro's supply stripe
+(`runs/flow-18-mended-rtl.rst`). There is therefore no routed database of the
+present RTL, and the physical figures below are those of Release 1.0's
+layout. Both open items stand in `signoff/pending`.
 
 ## Targets and results
 
+The first seven rows are of the present RTL, from `bash .ci/run` on a clean
+clone at commit 18d170c. The rows from the cell count on are of Release 1.0's
+RTL and layout.
+
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Function, bit-exact against the model | every bench run passes | 16 of 16 runs pass, also on the synthesized and final netlists (gatesim, 24 of 24) | flow-17 release sign-off |
+| Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass on the RTL (sign-off's bench check, 16 of 16 items) | CI at 18d170c |
 | Throughput | one result per cycle over a burst | output_rate_pct 100 | same |
 | Latency | at most 32 cycles, fixed | latency_cycles 32, every carrier | same |
-| Coverage | 90% of lines and branches | pass | same |
+| Coverage | 90% of lines and branches | 99.2% of lines, 97.7% of branches | same |
 | Mutants | 85% of 30, and 70% of 20 in control | 25 of 30 (missed), 19 of 20 | same |
-| Negative rounding ties of K1 and K0 P01p | seen by the bench | both copies rounding toward zero fail | `make tie-check` |
+| Negative rounding ties of K1 and K0 P01p | seen by the bench | both copies rounding toward zero fail | `make tie-check`, same |
+| No unknown control output after reset | four-state simulation | pass, with every case statement as a mux tree | `make xcheck`, same |
 | Cells | about 61,000 planned (the requirements' 31,000, corrected at the first synthesis), 62,000 in the limits | 61,041 without ABC buffers (849,010 um2) | flow-17 synthesis, equal to flow-15's |
 | Setup, signed off | met at slow in both modes, 8.51 ns with 0.26 ns uncertainty and 5% derate | met, +0.104 ns | flow-17 release sign-off; flow-16 (`build/signoff/release_s26`) gave the same |
 | Hold, signed off | met at every corner, 50 ps uncertainty | met, +0.050 ns at fast | same |
@@ -53,7 +65,7 @@ release.
 | Scan shift through every chain | eight chains | pass, seven of 877 flip-flops on clk and one of 379 on hclk | `make scan-shift` on flow-17's final database |
 | Hand-off views | GDS, LEF, Liberty at slow and fast | GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of both modes; read back within 2% | `make views`, `make check-views` in flow-17 |
 
-The signed-off figures are from the release sign-off of flow-17, with
+The figures of Release 1.0 are from the release sign-off of flow-17, with
 sign-off's own extraction at three corners. flow-17's final database is
 byte for byte flow-16's (build variant `s26`), and the flow-16 release run
 gave the same figures. The power windows come from the testbench's workload run on
@@ -81,8 +93,7 @@ without changing latency, schedule or results (`runs/flow-15-closure.rst`).
 The specification, the model, the RTL at full size (TAPS = 3), the
 self-checking testbench, the unit benches, the constraints of both modes,
 the flow to GDS with a timing ECO on the routed database, and the hand-off
-views are in place. The bench passes bit-exactly in every run, on the RTL
-and on the final netlist.
+views are in place. The bench passes bit-exactly in every run on the RTL.
 
 flow-16 keeps flow-15's synthesis, placement, tree and route and repeats
 its ECO with the changed nets routed along their old paths, which meets
@@ -92,12 +103,31 @@ the round before, meet slew, capacitance and hold. See
 checkout, which rebuilt every stage in 3 h 34 min and came to the same
 database (`runs/flow-17-clean-signoff.rst`).
 
+After Release 1.0 the canceller's sign was reversed in the specification,
+the model and the RTL, and a model test and the bench's ici_doppler case
+now check that the canceller lowers the error against the carrier without
+interference (1.19 dB below the input error). The BIST port takes a command
+only while `bist_ready` is high, and a reset returns a port that the core has
+not selected to idle, which the bist run and the BIST unit bench check. The
+specification now asks for 200 ns of both resets at power-up, within which
+the four-state check shows every control output known. The hand-off views
+take each corner's SPEF from sign-off's own extraction and add an early
+timing model at each corner, and `make signoff` resumes stage by stage in
+its build folder.
+
 Closed in Release 1.0: function, throughput and latency, coverage, setup and
 hold in both modes at every corner, slew, capacitance and fanout, routing, antennas, grid, IR drop,
 clocks, crossings, register equivalence, DRC, LVS, the power targets, the
 gated share, scan shift, and the views with their readback.
 
-The open item, also in `signoff/pending`, and limits of the release:
+The open items, also in `signoff/pending`, and limits:
+
+- The present RTL has no finished layout. flow-18 placed and routed it
+  (global route without overflow, detailed route without violations), and
+  its first ECO round left three router violations, so `make signoff` stopped
+  there. The committed views under `views/` are Release 1.0's, from the RTL
+  before the mends, without the early models and with one nominal extraction
+  for all three corners.
 
 - 25 of 30 mutants are caught, one short of the 85% bar. Besides the
   inverted clocks (15, 16) and the missing reset of `u_tracker.pilot_stage`
@@ -108,9 +138,6 @@ The open item, also in `signoff/pending`, and limits of the release:
 - `make signoff` judges as a release, which leaves out the kit's extra DRC
   rules above 10,000 cells. `make decks` runs them, and they passed on
   flow-17's database in 88 minutes on five threads.
-- flow-17 was resumed once, after a Makefile fault stopped it at the ECO,
-  so its stages through the first finish ran at commit f1a0b24 and the rest
-  at 4edd5be, with the same scripts for those stages.
 - The GDS, netlists and SPEF of the views are built by `make views` and are
   not kept in the repository, which holds no netlist, GDS or SPEF. The LEF,
   the Liberty files and the SDC of both modes are committed under `views/`.
@@ -154,14 +181,15 @@ constraint, macro and supply checks, the floorplan and scan check, and
 | `make cases` | regenerates the bench cases from the model |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make units` | unit benches of the crossings and the BIST hand-over |
-| `make xcheck` | four-state simulation, no unknown control output after reset |
+| `make xcheck` | four-state simulation of the RTL with every case statement as a mux tree, no unknown control output after reset |
 | `make synth` | synthesis, with the cell count by unit |
 | `make place`, `make cts`, `make grt`, `make route` | placement, clock tree, global route, detailed route |
 | `make eco`, `make finish` | timing ECO on the routed database (`ECO_SPEF_DIR` names sign-off's parasitics, `ECO_STAGE` and `ECO_START` a later round), fill and GDS |
-| `make views`, `make check-views` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both modes, and their readback |
+| `make final-parasitics` | sign-off's extraction of the final database at slow, typical and fast |
+| `make views`, `make check-views` | GDS, LEF, netlists, SDC of both modes, and at each corner sign-off's SPEF, a timing model and an early timing model, and their readback |
 | `make feeds` | the IR-drop feed points of sign-off, from the floorplan's straps |
 | `make scan-shift` | shift through every scan chain of the final database |
-| `make signoff` | the whole flow to GDS, sign-off's parasitics of the route, three ECO rounds, GDS again, the views, `signoff run --release` and the project's own checks |
+| `make signoff` | the whole flow to GDS, three ECO rounds each on sign-off's parasitics of the finished database before it, sign-off's parasitics of the final database, the views, `signoff run --release` and the project's own checks; a rerun skips every stage whose inputs and outputs are unchanged in content, and each stage's wall time goes to `build/stages/times.txt` |
 | `make decks` | the kit's DRC decks with the extra rules, which a release leaves out |
 | `make flow-report STAGE=3_place` | slow-corner timing of a stage |
 | `make flow-image IMAGE_STAGE=6_final` | layout picture of a stage |

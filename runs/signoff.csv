@@ -1,13 +1,13 @@
 name,figure,value
-scorpius_ce,bench_cycles,34013
+scorpius_ce,bench_cycles,34020
 scorpius_ce,bench_latency_cycles,32
 scorpius_ce,bench_output_rate_pct,100
-scorpius_ce,bench_window_full_load_end_ns,118412
-scorpius_ce,bench_window_full_load_start_ns,1247
-scorpius_ce,bench_window_idle_end_ns,286638
-scorpius_ce,bench_window_idle_start_ns,235578
-scorpius_ce,bench_window_one_branch_end_ns,235578
-scorpius_ce,bench_window_one_branch_start_ns,118412
+scorpius_ce,bench_window_full_load_end_ns,118455
+scorpius_ce,bench_window_full_load_start_ns,1289
+scorpius_ce,bench_window_idle_end_ns,286681
+scorpius_ce,bench_window_idle_start_ns,235621
+scorpius_ce,bench_window_one_branch_end_ns,235621
+scorpius_ce,bench_window_one_branch_start_ns,118455
 scorpius_ce,cell_area_um2,1.13231e+06
 scorpius_ce,core_area_um2,3.75132e+06
 scorpius_ce,die_area_um2,3.81805e+06

@@ -7,8 +7,8 @@ command condition and the BIST port's return to idle in reset). It started at
 commit 38d3213 with the Makefile's pinning (6 threads on CPUs 0 to 5, 12 for
 detailed routing on CPUs 0 to 11). It has not reached the views: it stopped
 twice in the first ECO round, each time on a fault of the ECO scripts that
-the new placement brought out, and the third attempt was still running when
-this record was written.
+the new placement brought out. The third attempt finished that round and was
+in the second round when this record was written.
 
 Synthesis to route
 ------------------
@@ -77,6 +77,30 @@ The restart showed the resumption of ``make signoff``: the route stage found
 nothing to do, ``finish_0`` and ``eco_parasitics_1`` were up to date by their
 records, and ``eco_1`` ran again because ``flow/eco.tcl`` had changed.
 
+Third attempt
+-------------
+
+With the fix the repair repeated its lines exactly, and the ECO route came
+out clean::
+
+   [INFO FLW-0763] ECO route: 0 router violations
+   [INFO FLW-0765] ECO antenna round 1: 234 diodes, 0 router violations
+   [INFO FLW-0765] ECO antenna round 2: 10 diodes, 0 router violations
+   [INFO FLW-0765] ECO antenna round 5: 8 diodes, 0 router violations
+   [INFO FLW-0766] ECO route: 0 router violations, 0 antenna nets, 268 diodes added
+   [INFO FLW-0770] Extracted 5_4_eco.odb: setup 0.181 ns, setup TNS 0.000 ns, hold -0.915 ns
+
+The antenna rounds cleared 99 nets in the first round. From the third round
+to the fifth each left one net, each time another of the BIST write-data feed
+nets (``bist_write_data[22]_feed_1``, then ``[24]_feed_1``), whose Metal3 run
+to a hold delay cell exceeded the cumulative ratio of 200, and the sixth
+found none. The round took 73 minutes. The hold figure of the flow's own
+extraction is not the one that counts. The second round starts from
+sign-off's parasitics of the finished first round::
+
+   [INFO FLW-0760] ECO before: setup 0.097 ns (0 endpoints), TNS 0.000 ns, hold -0.111 ns (14 endpoints), 8 slew and 9 capacitance violators
+   [INFO FLW-0760] ECO after repair: setup 0.122 ns (0 endpoints), TNS 0.000 ns, hold 0.057 ns (0 endpoints), 0 slew and 0 capacitance violators
+
 Time
 ----
 
@@ -100,6 +124,12 @@ later ones from ``build/stages/times.txt``.
      - 1 min 53 s
    * - ECO round 1, second attempt, to its antenna rounds
      - 39 min, stopped
+   * - ECO round 1, third attempt (``eco_1``)
+     - 72 min 57 s
+   * - finish of round 1 (``finish_1``)
+     - 4 min 20 s
+   * - sign-off's parasitics of it (``eco_parasitics_2``)
+     - 2 min 4 s
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +151,15 @@ later ones from ``build/stages/times.txt``.
      - 0, 0
    * - ECO round 1 route
      - 0 violations
-     - 3 violations (second attempt)
+     - 3 violations (second attempt), 0 violations and 0 antenna nets (third)
+   * - setup on sign-off's parasitics after round 1
+     - -0.449 ns before the round (13 endpoints)
+     - +0.097 ns after it, 14 hold endpoints and 17 slew or capacitance violators left for round 2
 
-Not run on flow-18: the second and third ECO rounds, the views and the
-sign-off command, and the project's own checks on a final netlist. No
-routed database of the mended RTL has been signed off.
+Not run to their end on flow-18: the second and third ECO rounds, the views,
+the sign-off command and the project's own checks on a final netlist. No
+routed database of the mended RTL has been signed off. The build folder
+keeps the stage records, so ``make signoff`` in the same clone resumes at
+the second round. In a fresh checkout over that folder,
+OpenROAD-flow-scripts would judge synthesis through detailed route by the
+new file dates and run them again.

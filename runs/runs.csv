@@ -73,3 +73,4 @@ flow-18,mended (canceller sign; BIST take and reset),5_1_grt,0.201,0.00,0.039,0,
 flow-18,mended (canceller sign; BIST take and reset),5_3_fillcell,n/a,n/a,n/a,0,0,n/a,detailed route 0 violations and 0 antenna nets in 73 min; repeated after a change to eco_limits.tcl with the same SHA-256 (a925eb349526eda1)
 flow-18,mended (canceller sign; BIST take and reset),5_4_eco,0.101,0.00,0.051,0,n/a,n/a,first ECO round on sign-off's parasitics (before -2.994 ns at 6 endpoints); stopped at DPL-0033 (FIRM mouth buffer sized up); fixed in efd0f1f
 flow-18,mended (canceller sign; BIST take and reset),5_4_eco,0.101,0.00,0.051,0,3,n/a,second attempt at 7ae19aa; ECO route left a Metal4 short of clknet_leaf_2_hclk with a macro VDD! stripe (3 violations); guides fixed in 28bba47
+flow-18,mended (canceller sign; BIST take and reset),5_4_eco,0.181,0.00,n/a,0,0,n/a,third attempt at 28bba47; 0 router violations and 0 antenna nets (268 diodes); flow's extraction; on sign-off's parasitics setup +0.097 ns and 14 hold endpoints before round 2; 73 min

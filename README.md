@@ -28,11 +28,13 @@ inter-carrier interference canceller added the first-order interference
 instead of removing it, a BIST write presented in the first cycles of
 hresetn could reach a macro, and a power-up state could run the BIST
 hand-over without `bist_en`. The layout of the mended RTL, run flow-18, has
-not reached its end. Its first ECO round leaves three router violations, a
-Metal4 short of one hclk tree net with a macro's supply stripe
-(`runs/flow-18-mended-rtl.rst`). There is therefore no routed database of the
-present RTL, and the physical figures below are those of Release 1.0's
-layout. Both open items stand in `signoff/pending`.
+not reached its end. Its first ECO round stopped twice on faults of the ECO
+scripts (a fixed buffer sized up, then a Metal4 short over a macro), both
+mended, and then finished with no router violation and no antenna net. The
+second round was running when this revision was written
+(`runs/flow-18-mended-rtl.rst`). There is therefore no finished or signed-off
+database of the present RTL, and the physical figures below are those of
+Release 1.0's layout. Both open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -123,11 +125,16 @@ gated share, scan shift, and the views with their readback.
 The open items, also in `signoff/pending`, and limits:
 
 - The present RTL has no finished layout. flow-18 placed and routed it
-  (global route without overflow, detailed route without violations), and
-  its first ECO round left three router violations, so `make signoff` stopped
-  there. The committed views under `views/` are Release 1.0's, from the RTL
-  before the mends, without the early models and with one nominal extraction
-  for all three corners.
+  (global route without overflow, detailed route without violations) and
+  finished its first ECO round (+0.097 ns of setup on sign-off's parasitics
+  of it), and its second and third rounds, views, sign-off and own checks
+  have not run to their end. The committed views under `views/` are
+  Release 1.0's, from the RTL before the mends, without the early models and
+  with one nominal extraction for all three corners.
+- A rerun of `make signoff` skips the project's own stages by content, but
+  OpenROAD-flow-scripts judges synthesis through detailed route by file
+  dates, so a fresh checkout over an old build folder runs them again.
+  A stopped run resumes in the clone that made its build folder.
 
 - 25 of 30 mutants are caught, one short of the 85% bar. Besides the
   inverted clocks (15, 16) and the missing reset of `u_tracker.pilot_stage`

@@ -152,9 +152,12 @@ later ones from ``build/stages/times.txt``.
    * - ECO round 1 route
      - 0 violations
      - 3 violations (second attempt), 0 violations and 0 antenna nets (third)
+   * - setup on sign-off's parasitics of the first finish
+     - -0.449 ns (13 endpoints)
+     - -2.994 ns (6 endpoints)
    * - setup on sign-off's parasitics after round 1
-     - -0.449 ns before the round (13 endpoints)
-     - +0.097 ns after it, 14 hold endpoints and 17 slew or capacitance violators left for round 2
+     - not in flow-17's record
+     - +0.097 ns, with 14 hold endpoints and 17 slew or capacitance violators left for round 2
 
 Not run to their end on flow-18: the second and third ECO rounds, the views,
 the sign-off command and the project's own checks on a final netlist. No

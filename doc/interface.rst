@@ -359,8 +359,9 @@ loaded and the first status snapshot after it has arrived, every access to
 them gets ERROR and has no effect. This lasts at most 16 hclk cycles after the
 later release, the time that the link handshake and then the configuration and
 status crossings of the specification take with every synchronizer resolving
-one edge late. Because rst_n reaches hclk through a synchronizer, an access in
-the first two hclk cycles after rst_n falls can still get OKAY. ``hresetn``
+one edge late. Because rst_n reaches hclk through a synchronizer, an access
+whose address phase is sampled at the first two hclk edges after rst_n falls,
+or at the third if the synchronizer resolves late, can still get OKAY. ``hresetn``
 ends the ERROR, so after ``hresetn`` alone, and after both resets when
 ``hresetn`` is released at the fifth hclk edge after ``rst_n`` rises or later,
 every access to them answers OKAY from the first hclk cycle after the release.

@@ -9,10 +9,6 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_DIR)/../constraints/scorpius_ce_func.sdc
-set_propagated_clock [all_clocks]
-
 # Parasitics come from a session of their own, because extraction drops the
 # router's patches from the database in memory. Sign-off's files give one
 # corner each, and the flow's own extraction serves both.
@@ -23,6 +19,14 @@ set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner [expr { $corner eq "slow" ? $::env(ECO_SPEF_SLOW) : $::env(ECO_SPEF_FAST) }]
 }
+
+# The SDC picks the port budgets' reference register by its clock arrival,
+# so it is read after the parasitics, as sign-off reads it. Read before
+# them, flow-18's ECO took a register 0.2 ns early at fast and missed hold
+# at 13 eq_ outputs by up to 12 ps.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/../constraints/scorpius_ce_func.sdc
+set_propagated_clock [all_clocks]
 
 # Scan output buffers were named after their ports, brackets included, and
 # such names do not survive the trip through SPEF (STA-1650), so they and

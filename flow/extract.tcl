@@ -4,14 +4,16 @@
 source $::env(FLOW_DIR)/load_corners.tcl
 read_db $::env(EXTRACT_ODB)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_DIR)/../constraints/scorpius_ce_func.sdc
-set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
 read_spef $::env(EXTRACT_SPEF)
+
+# after the parasitics, which decide the port budgets' reference register
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/../constraints/scorpius_ce_func.sdc
+set_propagated_clock [all_clocks]
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

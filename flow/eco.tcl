@@ -136,6 +136,78 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Sign-off holds the registers on port paths within 0.5 ns of their clock's
+# mean arrival, counted midway between early and late. The tree builder left
+# flow-18's u_tracker.token_read[1]_reg 0.66 ns early at slow, so each early
+# port register gets tree buffers in front of its clock pin until it comes
+# within 0.38 ns, which leaves room for the reroute.
+proc clock_arrival { pin } {
+  return [expr { ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2 }]
+}
+
+proc port_registers { } {
+  set registers [dict create]
+  set inputs [get_ports -filter "direction == input" {fft_* ahb_* bist_* scan_* test_mode hresetn}]
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+    if { $cell ne "" } {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1000] {
+    set cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+    if { $cell ne "" } {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc delay_early_port_registers { bound cell most } {
+  set delayed 0
+  set buffers 0
+  set registers [port_registers]
+  foreach clock {clk hclk} {
+    set pins {}
+    foreach pin [all_registers -clock_pins -clock $clock -edge_triggered] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if { ![string match sg13g2_*lgcp* $master] && ![string match RM_* $master] } {
+        lappend pins $pin
+      }
+    }
+    set total 0.0
+    foreach pin $pins {
+      set total [expr { $total + [clock_arrival $pin] }]
+    }
+    set mean [expr { $total / [llength $pins] }]
+    foreach register $registers {
+      set pin [get_pins -quiet $register/CLK]
+      if { $pin eq "" || [lsearch -exact $pins $pin] < 0 } {
+        continue
+      }
+      set count 0
+      while { $mean - [clock_arrival $pin] > $bound && $count < $most } {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $cell -load_pins $pin \
+          -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+          -buffer_name port_clock_$buffers -net_name port_clock_net_$buffers
+        incr buffers
+        incr count
+      }
+      if { $count > 0 } {
+        incr delayed
+        utl::info FLW 796 [format "%s: %d clock buffers, %.3f ns from the %s mean" \
+          $register $count [expr { [clock_arrival $pin] - $mean }] $clock]
+      }
+    }
+  }
+  utl::info FLW 795 "Port registers: $delayed early ones given $buffers clock buffers"
+}
+delay_early_port_registers 0.38 sg13g2_buf_8 6
+
 # slew and capacitance, sizing first
 repair_routed_limits sg13g2_buf_8 3
 repair_design

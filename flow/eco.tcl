@@ -218,6 +218,68 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swa
 
 repair_hold_at_loads $::env(ECO_HOLD_MARGIN) 0.0 4
 
+# The hold repair above leaves output ports alone. An output port under the
+# margin gets a delay cell at the input of its port buffer, the longest that
+# keeps its setup slack.
+proc repair_output_hold { hold_margin } {
+  set cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set ports {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set name [get_full_name [$path_end pin]]
+    if { [llength [get_ports -quiet $name]] > 0 } {
+      lappend ports $name
+    }
+  }
+  set inserted 0
+  set left 0
+  foreach name $ports {
+    set port [get_ports $name]
+    set driver [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"]
+    set pin {}
+    if { [llength $driver] == 1 } {
+      set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    }
+    if { [llength $pin] != 1 } {
+      incr left
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name output_hold_$inserted -net_name output_hold_net_$inserted
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set chosen ""
+    foreach cell $cells {
+      if { [get_property $buffer ref_name] ne $cell } {
+        replace_cell $buffer $cell
+      }
+      if { [get_property $port slack_max] < 0 } {
+        break
+      }
+      set chosen $cell
+      if { [get_property $port slack_min] >= $hold_margin } {
+        break
+      }
+    }
+    if { $chosen eq "" } {
+      remove_buffers [get_full_name $buffer]
+      incr left
+      continue
+    }
+    if { [get_property $buffer ref_name] ne $chosen } {
+      replace_cell $buffer $chosen
+    }
+    incr inserted
+    if { [get_property $port slack_min] < 0 } {
+      incr left
+    }
+  }
+  utl::info FLW 797 "Output hold: [llength $ports] ports under the margin, $inserted delay cells at their buffers, $left still failing"
+}
+repair_output_hold $::env(ECO_HOLD_MARGIN)
+
 eco_figures "after repair"
 
 # only new and resized cells move

@@ -5,11 +5,11 @@ Scorpius-CE is delivered as one hard block, ``scorpius_ce``, for the
 demodulator's top level. These notes give what chip integration needs beyond
 the interface description: the outline and the PLL keep-out, the pins, the
 clocks and resets, the port budgets, the power grid and its IR drop, the
-power figures, the views, BIST and scan. The outline, pins, grid and scan
-figures are read from flow-15's final routed database, whose floorplan,
-pins, grid and chains flow-16 keeps, and the drop and power figures come
-from flow-16. flow-17, ``make signoff`` from a clean checkout, rebuilt the
-same database byte for byte and gave the same figures.
+power figures, the views, BIST and scan. The outline, pins and grid are
+those of every run since flow-15, whose floorplan scripts have not changed,
+and the abstract of flow-18, the layout of the present RTL, equals Release
+1.0's. The scan, drop and power figures are read from flow-18's final
+routed database, which is not signed off (the README gives its open items).
 
 Outline
 -------
@@ -478,17 +478,19 @@ leaves out the vias at any crossing, is not covered by the figure below.
      - Worst static drop
      - Where
    * - VDD
-     - 0.17% (2.02 mV)
-     - (2164.87, 1001.42), at the top of the short straps below the keep-out
+     - 0.09% (1.07 mV)
+     - (856.32, 699.30)
    * - VSS
-     - 0.06% (0.73 mV)
-     - (1730.84, 204.42)
+     - 0.09% (1.09 mV)
+     - (796.80, 703.08)
 
-The drop is from sign-off of flow-16's final database, static, at 1.2 V,
-with the power of the whole workload run (49.1 mW, of which 12 mW are the
-macros at their full-load estimate). flow-15's run without the macros'
-share gave the same 0.17%. Full load draws more than that average, so its
-drop would be somewhat higher, an estimate that was not run. The
+The drop is from sign-off of flow-18's final database (its
+``signoff run --record``), static, at 1.2 V, with the power of the whole
+workload run (49.6 mW, of which 12 mW are the macros at their full-load
+estimate). Sign-off of flow-16's database had given 0.17% on VDD at the top
+of the short straps below the keep-out, and the cause of the difference was
+not looked into. Full load draws more than the average, so its drop would be
+somewhat higher, an estimate that was not run. The
 specification's limit of 3% per rail is the block's share, and the chip's
 own drop adds to it.
 
@@ -496,12 +498,12 @@ Power
 -----
 
 The power figures are the standard cells' power in the three windows of the
-testbench's workload run, simulated on flow-16's final netlist and read with
+testbench's workload run, simulated on flow-18's final netlist and read with
 its extracted parasitics at the typical corner (typ_1p20V_25C) by
 ``make power``. Full load is two-branch 2K with every burst at the minimum
-gap (1,247 to 118,412 ns), one-branch 2K has one burst where full load has
-two (to 235,578 ns), and idle has the clocks running with no bursts and no
-bus traffic (to 286,638 ns). The activity comes from a simulation without
+gap (1,289 to 118,455 ns), one-branch 2K has one burst where full load has
+two (to 235,621 ns), and idle has the clocks running with no bursts and no
+bus traffic (to 286,681 ns). The activity comes from a simulation without
 cell delays, so glitch power is not counted.
 
 .. list-table:: Standard-cell power of each window by group (mW)
@@ -516,35 +518,35 @@ cell delays, so glitch power is not counted.
      - Total
      - Share of full load
    * - full load
-     - 17.36
+     - 17.68
      - 21.81
      - 1.71
-     - 14.26
-     - 0.26
-     - 55.40
+     - 14.22
+     - 0.63
+     - 56.05
      - 100%
    * - one-branch 2K
-     - 11.33
+     - 11.62
      - 11.49
      - 1.53
-     - 7.21
-     - 0.13
-     - 31.69
-     - 57.19%
+     - 7.19
+     - 0.32
+     - 32.15
+     - 57.35%
    * - idle
-     - 5.29
+     - 5.55
      - 0.34
      - 1.45
      - 0.01
      - 0.00
-     - 7.07
-     - 12.77%
+     - 7.34
+     - 13.10%
 
 The specification's limits are idle at most 15% and one-branch 2K at most
 60% of full load. The clock tree is every cell that a clock reaches from its
 port other than a flip-flop, clock gates included, and the hold buffers are
-the 1,485 delay cells named hold_load_N. ``make gated`` on the same netlist
-counts 6,242 of 6,546 flip-flops, 95.36%, behind 128 clock gates, against the
+the 3,690 delay cells named hold_load_N. ``make gated`` on the same netlist
+counts 6,242 of 6,547 flip-flops, 95.34%, behind 128 clock gates, against the
 limit of at least 90%.
 
 The macros are not part of the targets. Priced from the typical Liberty's
@@ -567,9 +569,7 @@ the GDS and the SPEF files comes from an OpenROAD session of its own that
 reads the database afresh, and the target fails if any file is missing or
 empty. The abstract, the timing models and the constraints are also
 committed under ``views/``, and sign-off compares them with the ones that
-each full run builds. The views committed with Release 1.0 were written
-before the early models and on one nominal extraction for all three
-corners. The next full run's views replace them.
+each full run builds. The committed views are flow-18's.
 
 .. list-table::
    :header-rows: 1
@@ -639,10 +639,9 @@ its minimum library, in OpenSTA for example::
 
 Setup at a neighbour then uses the latest and hold the earliest arrival. A
 chip that loads only the plain model checks hold against the latest arrival.
-On flow-16's database, with one nominal extraction for every corner, the
-earliest arrival came up to 1.50 ns before the latest at slow and 0.83 ns at
-fast (``bist_dout[42]``), so such a check can pass by that much where the
-block's output would fail it. VDD and VSS appear in the models as input
+On flow-18's final database the earliest arrival comes up to 1.38 ns
+before the latest at slow and 0.54 ns at fast (``bist_dout[47]``), so such a
+check can pass by that much where the block's output would fail it. VDD and VSS appear in the models as input
 pins.
 
 ``make check-views`` reads the views back. It loads the abstract in OpenROAD
@@ -708,7 +707,7 @@ the hclk ones, so the chip must shift chain 7 on hclk. ``scan_en`` selects
 shift and is also the clock gates' test enable, which holds every gate open
 while it is high. ``test_mode`` bypasses the reset synchronizers, so that
 the resets come straight from their ports. The lengths below are those that
-the flow stitched for flow-15.
+the flow stitched for flow-18.
 
 .. list-table::
    :header-rows: 1
@@ -757,7 +756,7 @@ the flow stitched for flow-15.
      - scan_in[7]
      - scan_out[7]
      - hclk
-     - 379
+     - 380
 
-The chains hold 6,518 flip-flops. A full load or unload takes 877 shift
+The chains hold 6,519 flip-flops. A full load or unload takes 877 shift
 cycles, the length of chains 0 to 6, which is about 35 us at 25 MHz.

@@ -12,9 +12,11 @@ catches 25 of 30 drawn mutants where the bar asks for 26.
 Release 1.0 is built from the RTL before three later mends: the
 inter-carrier interference canceller's sign, the BIST port's condition for
 taking a command, and its return to idle in reset. Its layout and views
-therefore do not match the present RTL. The layout of the mended RTL is run
-flow-18, which has not yet finished, and the views under ``views/`` stay
-Release 1.0's until it does.
+therefore do not match the present RTL. The layout of the mended RTL, run
+flow-18, ran to its views, and its sign-off found output hold and port skew
+misses that came from the ECO scripts. Release 1.0's views are at commit
+4edd5be, and the views under ``views/`` are now flow-18's. No later release
+has been made.
 
 Source
 ------
@@ -72,9 +74,9 @@ Views
 -----
 
 ``make views`` wrote the views from ``6_final.odb`` (SHA-256 beginning
-28098e6b4da26fc1) in flow-16 and again in flow-17. The LEF, the Liberty files and the SDC are committed
-under ``views/``, and the release run's ``rebuilt`` check found them equal to
-the ones built. The GDS, netlists and SPEF are not kept in the repository.
+28098e6b4da26fc1) in flow-16 and again in flow-17. The LEF, the Liberty files
+and the SDC were committed under ``views/`` at commit 4edd5be, and the
+release run's ``rebuilt`` check found them equal to the ones built. The GDS, netlists and SPEF are not kept in the repository.
 The SPEF files are one extraction written under each corner's name, because
 the platform's extraction rules hold one corner. The digests below are
 flow-16's. flow-17's files are the same, except that its GDS

@@ -9,10 +9,10 @@ the equalizer exactly 32 cycles after it arrived. It is one flat block on IHP
 SG13G2 with a 117.5 MHz core clock, a 50 MHz AHB-Lite fabric clock and six
 512x64 single-port SRAMs.
 
-![Routed layout of run flow-17](doc/images/routed.png)
+![Routed layout of run flow-18](doc/images/routed.png)
 
-The picture is the routed design of run flow-17, the Release 1.0 database: the six macros as three
-pairs in one column on the west edge, each pair's channel wires leaving east
+The picture is the routed design of run flow-18, the layout of the present
+RTL: the six macros as three pairs in one column on the west edge, each pair's channel wires leaving east
 through its mouth, the PLL keep-out at the north-east corner, and the
 standard cells east of the column.
 
@@ -27,55 +27,62 @@ The RTL has changed since, to mend three defects of Release 1.0: the
 inter-carrier interference canceller added the first-order interference
 instead of removing it, a BIST write presented in the first cycles of
 hresetn could reach a macro, and a power-up state could run the BIST
-hand-over without `bist_en`. The layout of the mended RTL, run flow-18, has
-not reached its end. Its first ECO round stopped twice on faults of the ECO
-scripts (a fixed buffer sized up, then a Metal4 short over a macro), both
-mended, and then finished with no router violation and no antenna net. The
-second round was running when this revision was written
-(`runs/flow-18-mended-rtl.rst`). There is therefore no finished or signed-off
-database of the present RTL, and the physical figures below are those of
-Release 1.0's layout. Both open items stand in `signoff/pending`.
+hand-over without `bist_en`. The layout of the mended RTL, run flow-18, ran
+`make signoff` through three ECO rounds to its views, and sign-off of its
+final database (`signoff run --record`) passes every check but two besides
+the mutants. Output hold at fast misses by 12 ps at 13 equalizer outputs,
+because the ECO read the SDC before sign-off's parasitics and so measured
+the port budgets from another reference register. Six port registers arrive
+up to 0.66 ns before the clock's mean at slow, where 0.5 ns is allowed,
+because the clock tree left them on a short branch. Both faults were in
+Release 1.0's scripts too. The ECO now reads the SDC after the parasitics,
+repairs hold at output ports and delays early port registers' clocks, and
+flow-19 runs the ECO rounds again from flow-18's route with these fixes. It
+had not finished when this revision was written
+(`runs/flow-18-mended-rtl.rst`). There is therefore no signed-off database of
+the present RTL. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
 The first seven rows are of the present RTL, from `bash .ci/run` on a clean
-clone at commit 18d170c. The rows from the cell count on are of Release 1.0's
-RTL and layout.
+clone at commit b29a3c5. The rows from the cell count on are of flow-18, the
+present RTL's layout, from its `signoff run --record` and the project's own
+checks on its final database. Release 1.0's figures are in `doc/release.rst`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass on the RTL (sign-off's bench check, 16 of 16 items) | CI at 18d170c |
+| Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass on the RTL (sign-off's bench check, 16 of 16 items) | CI at b29a3c5 |
 | Throughput | one result per cycle over a burst | output_rate_pct 100 | same |
 | Latency | at most 32 cycles, fixed | latency_cycles 32, every carrier | same |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.7% of branches | same |
-| Mutants | 85% of 30, and 70% of 20 in control | 25 of 30 (missed), 19 of 20 | same |
+| Coverage | 90% of lines and branches | 99.2% of lines, 97.7% of branches | CI at 18d170c, the same RTL and bench |
+| Mutants | 85% of 30, and 70% of 20 in control | 25 of 30 (missed), 19 of 20 | CI at b29a3c5 |
 | Negative rounding ties of K1 and K0 P01p | seen by the bench | both copies rounding toward zero fail | `make tie-check`, same |
 | No unknown control output after reset | four-state simulation | pass, with every case statement as a mux tree | `make xcheck`, same |
-| Cells | about 61,000 planned (the requirements' 31,000, corrected at the first synthesis), 62,000 in the limits | 61,041 without ABC buffers (849,010 um2) | flow-17 synthesis, equal to flow-15's |
-| Setup, signed off | met at slow in both modes, 8.51 ns with 0.26 ns uncertainty and 5% derate | met, +0.104 ns | flow-17 release sign-off; flow-16 (`build/signoff/release_s26`) gave the same |
-| Hold, signed off | met at every corner, 50 ps uncertainty | met, +0.050 ns at fast | same |
+| Cells | about 61,000 planned (the requirements' 31,000, corrected at the first synthesis), 62,000 in the limits | 61,162 without ABC buffers (849,903 um2) | flow-18 synthesis |
+| Setup, signed off | met at slow in both modes, 8.51 ns with 0.26 ns uncertainty and 5% derate | met, +0.091 ns | flow-18 `signoff run --record` |
+| Hold, signed off | met at every corner, 50 ps uncertainty | **missed** at 13 outputs, -0.012 ns at fast (eq_chan_q[7]); +0.050 ns inside the block | same |
 | Slew, capacitance, fanout | sign-off | met at every corner; every port buffered | same |
 | Register equivalence with the RTL (`rtl`, `equiv`) | sign-off | pass | same |
 | Routing, antennas | no violation | pass, 0 router violations and 0 antenna nets | same |
-| Grid, clocks, parasitics, crossings | sign-off | pass | same |
-| Static IR drop | at most 3% per rail | 0.17% (2.02 mV) on VDD, 0.06% on VSS | same |
-| DRC, LVS | no violation | pass; the kit's extra DRC rules, which a release leaves out above 10,000 cells, pass too | same; extra rules by `make decks` on flow-17's database, 5,251 s |
+| Clocks | port registers within 0.5 ns of the mean | **missed**, 0.659 ns at slow (u_tracker.token_read[1]_reg), 6 of 226 over | same |
+| Grid, parasitics, crossings | sign-off | pass | same |
+| Static IR drop | at most 3% per rail | 0.09% (1.07 mV) on VDD, 0.09% on VSS | same |
+| DRC, LVS | no violation | pass, the kit's extra DRC rules included | same, a non-release run, which takes the extra rules; `make decks` on the same database passed too |
 | Outline | about 1.6:1, 52% starting utilization | die 2469.60 x 1546.02 um, core 2450.40 x 1530.90 um | RTL freeze |
-| Idle power | at most 15% of full load | 12.77%, 7.07 of 55.40 mW | `make power` on flow-17's final netlist, extracted, typical corner |
-| One-branch 2K power | at most 60% of full load | 57.19%, 31.69 mW | same |
-| Flip-flops behind clock gates | at least 90% | 95.36% of 6,546 | `make gated`, same netlist |
-| Scan shift through every chain | eight chains | pass, seven of 877 flip-flops on clk and one of 379 on hclk | `make scan-shift` on flow-17's final database |
-| Hand-off views | GDS, LEF, Liberty at slow and fast | GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of both modes; read back within 2% | `make views`, `make check-views` in flow-17 |
+| Idle power | at most 15% of full load | 13.10%, 7.34 of 56.05 mW | `make power` on flow-18's final netlist, extracted, typical corner |
+| One-branch 2K power | at most 60% of full load | 57.35%, 32.15 mW | same |
+| Flip-flops behind clock gates | at least 90% | 95.34% of 6,547 | `make gated`, same netlist |
+| Scan shift through every chain | eight chains | pass, seven of 877 flip-flops on clk and one of 380 on hclk | `make scan-shift` on flow-18's final database |
+| Hand-off views | GDS, LEF, Liberty at slow and fast | GDS, LEF, Liberty and early Liberty at slow, typical and fast, netlists, SPEF, SDC of both modes; read back within 2% or 5 ps | `make views`, `make check-views` in flow-18 |
 
-The figures of Release 1.0 are from the release sign-off of flow-17, with
-sign-off's own extraction at three corners. flow-17's final database is
-byte for byte flow-16's (build variant `s26`), and the flow-16 release run
-gave the same figures. The power windows come from the testbench's workload run on
-the same netlist with its extracted parasitics, standard cells only, as the
-specification asks. The six macros add an estimated 11.93 mW at full load,
-priced from their Liberty at the accesses counted in the run. Sign-off's own
-power figure, 49.1 mW, is the average over the whole workload run at
-the typical corner and includes 2.0 mW for each macro.
+The layout figures are from sign-off of flow-18's final database with
+sign-off's own extraction at three corners, in a non-release run that also
+renewed `runs/signoff.csv`. The power windows come from the testbench's
+workload run on the same netlist with its extracted parasitics, standard
+cells only, as the specification asks. The six macros add an estimated
+11.93 mW at full load, priced from their Liberty at the accesses counted in
+the run. Sign-off's own power figure, 49.6 mW, is the average over the whole
+workload run at the typical corner and includes 2.0 mW for each macro.
 
 ## RTL freeze
 
@@ -124,13 +131,14 @@ gated share, scan shift, and the views with their readback.
 
 The open items, also in `signoff/pending`, and limits:
 
-- The present RTL has no finished layout. flow-18 placed and routed it
-  (global route without overflow, detailed route without violations) and
-  finished its first ECO round (+0.097 ns of setup on sign-off's parasitics
-  of it), and its second and third rounds, views, sign-off and own checks
-  have not run to their end. The committed views under `views/` are
-  Release 1.0's, from the RTL before the mends, without the early models and
-  with one nominal extraction for all three corners.
+- The present RTL has no signed-off layout. flow-18's final database misses
+  output hold at fast by 12 ps at 13 equalizer outputs (`slack`) and port
+  skew at slow by 0.16 ns at six registers (`clocks`), both from the ECO
+  scripts, which are now mended. flow-19 reruns the three ECO rounds with
+  the mends from flow-18's route, and its sign-off has not run. The release
+  step of `make signoff` has not run on either, and `make xcheck` and
+  `make tie-check`, which depend on the RTL alone, ran in CI. The views under
+  `views/` are flow-18's.
 - A rerun of `make signoff` skips the project's own stages by content, but
   OpenROAD-flow-scripts judges synthesis through detailed route by file
   dates, so a fresh checkout over an old build folder runs them again.
@@ -144,7 +152,8 @@ The open items, also in `signoff/pending`, and limits:
   indices. The bench's README explains each.
 - `make signoff` judges as a release, which leaves out the kit's extra DRC
   rules above 10,000 cells. `make decks` runs them, and they passed on
-  flow-17's database in 88 minutes on five threads.
+  flow-17's database in 88 minutes on five threads, and on flow-18's in
+  162 minutes on six threads beside other runs.
 - The GDS, netlists and SPEF of the views are built by `make views` and are
   not kept in the repository, which holds no netlist, GDS or SPEF. The LEF,
   the Liberty files and the SDC of both modes are committed under `views/`.

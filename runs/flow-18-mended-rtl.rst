@@ -184,6 +184,12 @@ Both faults were in flow-17 as well. Its ECO read the SDC in the same
 order and its tree was built by the same scripts, and its figures happened
 to pass.
 
+The tree stage and the global route's repair also read the SDC before they
+estimate parasitics, so their port budgets count from a register chosen
+without wires. They were left as they are, because changing them reruns the
+flow from the tree, and the ECO rounds, which now measure as sign-off does,
+repair what they leave.
+
 Time
 ----
 

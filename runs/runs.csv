@@ -77,4 +77,4 @@ flow-18,mended (canceller sign; BIST take and reset),5_4_eco,0.181,0.00,n/a,0,0,
 flow-18,mended (canceller sign; BIST take and reset),5_5_eco,0.122,0.00,0.050,0,0,n/a,second ECO round on sign-off's parasitics of round 1 (before +0.097 ns; hold -0.111 ns at slow and -0.177 ns at 501 endpoints at fast); 693 cells added; 0 router violations and 0 antenna nets (30 diodes); 76 min
 flow-18,mended (canceller sign; BIST take and reset),5_6_eco,0.092,0.00,0.050,0,0,n/a,third ECO round (before +0.092 ns and hold +0.008 ns at fast); 12 cells added; 28 nets routed again; 0 violations (8 diodes); 25 min
 flow-18,mended (canceller sign; BIST take and reset),6_final,0.091,0.00,-0.012,0,0,1168740,signoff run --record (build/signoff/record_flow18): SIGNOFF FAIL; slack fails on output hold at 13 eq_ ports at fast (ECO read the SDC before the parasitics) and clocks on port skew 0.659 ns at 6 registers at slow; mutants open; drc with extra rules and lvs pass; own checks pass
-flow-19,mended (canceller sign; BIST take and reset),5_4_eco,0.101,0.00,0.050,0,n/a,n/a,make signoff from flow-18's route at 0e5fb72 (SDC after the parasitics; output hold at port buffers; early port registers' clocks delayed); first round's repair: 12 clock buffers at 6 port registers and 58 output delay cells; running at landing
+flow-19,mended (canceller sign; BIST take and reset),5_4_eco,0.101,0.00,0.050,0,n/a,n/a,make signoff from flow-18's route at 0e5fb72 (SDC after the parasitics; output hold at port buffers; early port registers' clocks delayed); first round's repair: 12 clock buffers at 6 port registers and 58 output delay cells; 0 router violations and 0 antenna nets (229 diodes) in 94 min; on sign-off's parasitics of its finish setup +0.062 ns and port skew 0.42 ns at slow but hold -1.443 ns at 405 macro BIST pins at slow (clock_split_527371 drives 0.64 pF ahead of the macros' clock mux); second round running at landing

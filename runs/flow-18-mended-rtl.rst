@@ -286,6 +286,11 @@ takes 1.33 ns::
      2    0.644    0.199    0.331    1.169 ^ clock_split_527371/X (sg13g2_buf_8)
      1    0.009    0.119    1.328    2.497 ^ u_clock_mux.u_mux/X (sg13g2_mux2_1)
 
-The buffer has the same place in both runs, so its net's route is the
-likely cause. It was not looked into before this record was written, and
-the second round, which repairs such misses with delay cells, was running.
+In flow-18's final database the same buffer, at the same place, drives
+0.16 pF, the mux takes 0.28 ns and the clock reaches
+``u_group1.u_covariance.u_macro/A_BIST_CLK`` 1.12 ns earlier. There its net
+also holds two antenna diodes beside the mux input (``ANTENNA_1017`` and
+``ANTENNA_1018``), which flow-19's first round no longer has on it. Why the
+round took them off and why the net's route grew was not found before this
+record was written, and the second round, which repairs such misses with
+delay cells, was running.

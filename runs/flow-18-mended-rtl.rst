@@ -290,7 +290,10 @@ In flow-18's final database the same buffer, at the same place, drives
 0.16 pF, the mux takes 0.28 ns and the clock reaches
 ``u_group1.u_covariance.u_macro/A_BIST_CLK`` 1.12 ns earlier. There its net
 also holds two antenna diodes beside the mux input (``ANTENNA_1017`` and
-``ANTENNA_1018``), which flow-19's first round no longer has on it. Why the
-round took them off and why the net's route grew was not found before this
-record was written, and the second round, which repairs such misses with
-delay cells, was running.
+``ANTENNA_1018``), which flow-19's first round no longer has on it. The
+split buffer is one of the ten that each first round adds, so its net is
+routed anew in every run, and flow-19's round gave seven nets guides of
+their own over the macros where flow-18's gave six. Whether this net was
+the seventh, why its route grew and why the round's diodes differ was not
+found before this record was written, and the second round, which repairs
+such misses with delay cells, was running.

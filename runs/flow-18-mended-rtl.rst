@@ -293,7 +293,9 @@ also holds two antenna diodes beside the mux input (``ANTENNA_1017`` and
 ``ANTENNA_1018``), which flow-19's first round no longer has on it. The
 split buffer is one of the ten that each first round adds, so its net is
 routed anew in every run, and flow-19's round gave seven nets guides of
-their own over the macros where flow-18's gave six. Whether this net was
-the seventh, why its route grew and why the round's diodes differ was not
-found before this record was written, and the second round, which repairs
-such misses with delay cells, was running.
+their own over the macros where flow-18's gave six. This net was not among
+them: in both runs its guides come from the incremental global route, 28 of
+them in flow-18 and 126 in flow-19, so that route sent it the long way. Why
+it did, and whether the new port clock buffers or output delay cells
+crowded its path, was not found before this record was written, and the
+second round, which repairs such misses with delay cells, was running.

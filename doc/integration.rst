@@ -695,7 +695,8 @@ step after a memory test, although the macros then hold the test's patterns.
 A ``bist_en`` pulse that ends before ``bist_ready`` rises hands the macros back
 without raising ``bist_ready`` and restarts the core in the same way. A pulse
 that lies within ``hresetn``, or ends before the fourth hclk edge after its
-release, may or may not restart the core.
+release, may or may not restart the core, and so may any pulse when ``hresetn``
+falls before ``fft_ready`` has risen again after it.
 
 Scan
 ----

@@ -462,7 +462,8 @@ through ``rst_n``, and ``hresetn`` clears it to zero.
 A ``bist_en`` pulse that ends before ``bist_ready`` rises hands the macros
 back without raising ``bist_ready``, and the core restarts as after BIST. A
 pulse that lies within ``hresetn``, or ends before the fourth hclk edge after
-its release, may or may not restart the core.
+its release, may or may not restart the core, and so may any pulse when
+``hresetn`` falls before ``fft_ready`` has risen again after it.
 
 When ``bist_en`` falls, ``bist_ready`` falls at the next hclk edge, the macros
 return to the core with their clocks stopped, and the core restarts and raises

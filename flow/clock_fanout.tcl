@@ -31,10 +31,41 @@ proc split_clock_nets { limit span cell } {
     if { [string match *clock_macro [get_full_name $net]] } {
       continue
     }
-    set loads [get_pins -of_objects $net -filter "direction == input"]
+    # An antenna diode is no load. Counted as one, the two diodes beside the
+    # macros' clock mux split flow-19's clknet_leaf_2_hclk in the ECO, and
+    # the mux got a new 400 um net whose reroute went round the column.
+    set loads {}
+    set diodes {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if { [get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_antennanp" } {
+        lappend diodes $pin
+      } else {
+        lappend loads $pin
+      }
+    }
     set groups [split_load_groups $loads $limit [expr { $span * $dbu }]]
     if { [llength $groups] == 1 } {
       continue
+    }
+
+    # each diode with its nearest load
+    foreach diode $diodes {
+      lassign [[sta::sta_to_db_pin $diode] getAvgXY] found diode_x diode_y
+      set nearest 0
+      set best -1
+      set index 0
+      foreach group $groups {
+        foreach pin $group {
+          lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+          set distance [expr { abs($x - $diode_x) + abs($y - $diode_y) }]
+          if { $best < 0 || $distance < $best } {
+            set best $distance
+            set nearest $index
+          }
+        }
+        incr index
+      }
+      lset groups $nearest [concat [lindex $groups $nearest] [list $diode]]
     }
     foreach group $groups {
       set sum_x 0

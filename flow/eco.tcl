@@ -478,6 +478,7 @@ set metal4 [lindex $signal_layers 3]
 set metal5 [lindex $signal_layers 4]
 set pin_edge_bands [macro_pin_edge_bands $::macro_metal4_band]
 set guided 0
+set detoured 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if { $net eq "NULL" || [$net getWire] ne "NULL" || [dict exists $old_paths $name] } {
@@ -492,15 +493,33 @@ foreach name [dict keys $touched] {
       break
     }
   }
-  if { !$crossing } {
-    continue
-  }
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
     lappend xs [$box xMin] [$box xMax]
     lappend ys [$box yMin] [$box yMax]
+  }
+
+  # A clock net may not leave its pins' box by more than two gcells. The
+  # incremental global route sent flow-19's net from the new split buffer to
+  # the macros' clock mux 550 um out of its box, round the column, and the
+  # BIST clock came 1.1 ns late at the macros.
+  if { [$net getSigType] eq "CLOCK" } {
+    set pin_box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if { [$box xMin] < [lindex $pin_box 0] - $reach || [$box yMin] < [lindex $pin_box 1] - $reach \
+        || [$box xMax] > [lindex $pin_box 2] + $reach || [$box yMax] > [lindex $pin_box 3] + $reach } {
+        set crossing 1
+        incr detoured
+        break
+      }
+    }
+  }
+  if { !$crossing } {
+    continue
   }
   set x0 [expr { (int([tcl::mathfunc::min {*}$xs] / $gcell) - 2) * $gcell }]
   set y0 [expr { (int([tcl::mathfunc::min {*}$ys] / $gcell) - 2) * $gcell }]
@@ -528,7 +547,7 @@ foreach name [dict keys $touched] {
   }
   incr guided
 }
-utl::info FLW 768 "ECO nets: $guided nets given guides clear of the macros"
+utl::info FLW 768 "ECO nets: $guided nets given guides clear of the macros, $detoured of them clock nets out of their pins' box"
 
 global_connect
 write_db $::env(ECO_OUTPUT)

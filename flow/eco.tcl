@@ -395,6 +395,58 @@ dict for {name flag} $touched {
   }
 }
 
+# A clock net whose route leaves its pins' box by more than two gcells is
+# routed again inside that box. The tree was balanced on direct routes, and
+# flow-19's clock_split_net_4926355, the clk trunk that also feeds the
+# macros' clock mux, ran 585 um out of its box round the column's south-west
+# corner, which made the register half behind clkbuf_1_0_0_clk 0.12 ns late
+# and left u_pilot.pilot_z_i[4]_reg 0.51 ns after the clk mean. The macros'
+# own branch stays as it is, as in the split above.
+proc pin_box { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc outside_box { box bound reach } {
+  return [expr { [lindex $box 0] < [lindex $bound 0] - $reach || [lindex $box 1] < [lindex $bound 1] - $reach \
+    || [lindex $box 2] > [lindex $bound 2] + $reach || [lindex $box 3] > [lindex $bound 3] + $reach }]
+}
+
+set boxed [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net getSigType] ne "CLOCK" || $wire eq "NULL" || [dict exists $touched [$net getName]] \
+    || [string match *clock_macro [$net getName]] } {
+    continue
+  }
+  set bound [pin_box $net]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  for { set step [$decoder next] } { $step != $odb::dbWireDecoder_END_DECODE } { set step [$decoder next] } {
+    if { $step == $odb::dbWireDecoder_POINT || $step == $odb::dbWireDecoder_POINT_EXT } {
+      lassign [$decoder getPoint] x y
+      if { [outside_box [list $x $y $x $y] $bound $reach] } {
+        dict set touched [$net getName] 1
+        dict set boxed [$net getName] 1
+        break
+      }
+    }
+  }
+}
+utl::info FLW 798 "ECO clock nets: [dict size $boxed] routed out of their pins' box, to be routed again inside it"
+
 # wires of the touched nets only
 set rerouted 0
 dict for {name flag} $touched {
@@ -493,25 +545,19 @@ foreach name [dict keys $touched] {
       break
     }
   }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
 
-  # A clock net may not leave its pins' box by more than two gcells. The
-  # incremental global route sent flow-19's net from the new split buffer to
-  # the macros' clock mux 550 um out of its box, round the column, and the
-  # BIST clock came 1.1 ns late at the macros.
-  if { [$net getSigType] eq "CLOCK" } {
-    set pin_box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  # The same bound holds for the incremental global route's guides. It sent
+  # flow-19's net from a new split buffer to the macros' clock mux 550 um out
+  # of its box, round the column, and the BIST clock came 1.1 ns late at the
+  # macros.
+  set bound [pin_box $net]
+  if { [dict exists $boxed $name] } {
+    set crossing 1
+    incr detoured
+  } elseif { [$net getSigType] eq "CLOCK" } {
     foreach guide [$net getGuides] {
       set box [$guide getBox]
-      if { [$box xMin] < [lindex $pin_box 0] - $reach || [$box yMin] < [lindex $pin_box 1] - $reach \
-        || [$box xMax] > [lindex $pin_box 2] + $reach || [$box yMax] > [lindex $pin_box 3] + $reach } {
+      if { [outside_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $bound $reach] } {
         set crossing 1
         incr detoured
         break
@@ -521,10 +567,11 @@ foreach name [dict keys $touched] {
   if { !$crossing } {
     continue
   }
-  set x0 [expr { (int([tcl::mathfunc::min {*}$xs] / $gcell) - 2) * $gcell }]
-  set y0 [expr { (int([tcl::mathfunc::min {*}$ys] / $gcell) - 2) * $gcell }]
-  set x1 [expr { (int([tcl::mathfunc::max {*}$xs] / $gcell) + 3) * $gcell }]
-  set y1 [expr { (int([tcl::mathfunc::max {*}$ys] / $gcell) + 3) * $gcell }]
+  lassign $bound x0 y0 x1 y1
+  set x0 [expr { (int($x0 / $gcell) - 2) * $gcell }]
+  set y0 [expr { (int($y0 / $gcell) - 2) * $gcell }]
+  set x1 [expr { (int($x1 / $gcell) + 3) * $gcell }]
+  set y1 [expr { (int($y1 / $gcell) + 3) * $gcell }]
   $net clearGuides
   for { set x $x0 } { $x < $x1 } { incr x $gcell } {
     for { set y $y0 } { $y < $y1 } { incr y $gcell } {

@@ -13,10 +13,9 @@ Release 1.0 is built from the RTL before three later mends: the
 inter-carrier interference canceller's sign, the BIST port's condition for
 taking a command, and its return to idle in reset. Its layout and views
 therefore do not match the present RTL. The layout of the mended RTL, run
-flow-18, ran to its views, and its sign-off found output hold and port skew
-misses that came from the ECO scripts. Release 1.0's views are at commit
-4edd5be, and the views under ``views/`` are now flow-18's. No later release
-has been made.
+flow-19, passes its release sign-off but for port skew at one register and
+the mutants. Release 1.0's views are at commit 4edd5be, and the views under
+``views/`` are now flow-19's. No later release has been made.
 
 Source
 ------

@@ -269,33 +269,6 @@ off. The ECO with the three fixes above is run again from flow-18's route as
 flow-19, in a copy of this clone, so that its first finish and sign-off's
 parasitics of it are reused.
 
-flow-19's first round gave 12 clock buffers to six port registers and 58
-delay cells to output ports, and routed clean with 229 diodes in 94
-minutes. Sign-off's parasitics of its finish show the two fixes at work and
-a new fault::
-
-   clk mean 2.926 registers 6151 port registers 227
-     early -0.419 u_tracker.start_pending_reg
-   [INFO FLW-0760] ECO before: setup 0.062 ns (0 endpoints), TNS 0.000 ns, hold -1.443 ns (405 endpoints), 6 slew and 10 capacitance violators
-
-The hold misses are at the macros' BIST pins, whose clock (``hclk_macro``)
-now arrives 0.85 ns later than in flow-18, because the split buffer
-``clock_split_527371`` ahead of the clock mux drives 0.64 pF and the mux
-takes 1.33 ns::
-
-     2    0.644    0.199    0.331    1.169 ^ clock_split_527371/X (sg13g2_buf_8)
-     1    0.009    0.119    1.328    2.497 ^ u_clock_mux.u_mux/X (sg13g2_mux2_1)
-
-In flow-18's final database the same buffer, at the same place, drives
-0.16 pF, the mux takes 0.28 ns and the clock reaches
-``u_group1.u_covariance.u_macro/A_BIST_CLK`` 1.12 ns earlier. There its net
-also holds two antenna diodes beside the mux input (``ANTENNA_1017`` and
-``ANTENNA_1018``), which flow-19's first round no longer has on it. The
-split buffer is one of the ten that each first round adds, so its net is
-routed anew in every run, and flow-19's round gave seven nets guides of
-their own over the macros where flow-18's gave six. This net was not among
-them: in both runs its guides come from the incremental global route, 28 of
-them in flow-18 and 126 in flow-19, so that route sent it the long way. Why
-it did, and whether the new port clock buffers or output delay cells
-crowded its path, was not found before this record was written, and the
-second round, which repairs such misses with delay cells, was running.
+flow-19's first attempt met output hold and port skew but left the
+macros' BIST clock behind a detour of the ECO's own making. Its run record
+gives the cause, the fix and the result.

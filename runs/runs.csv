@@ -77,4 +77,8 @@ flow-18,mended (canceller sign; BIST take and reset),5_4_eco,0.181,0.00,n/a,0,0,
 flow-18,mended (canceller sign; BIST take and reset),5_5_eco,0.122,0.00,0.050,0,0,n/a,second ECO round on sign-off's parasitics of round 1 (before +0.097 ns; hold -0.111 ns at slow and -0.177 ns at 501 endpoints at fast); 693 cells added; 0 router violations and 0 antenna nets (30 diodes); 76 min
 flow-18,mended (canceller sign; BIST take and reset),5_6_eco,0.092,0.00,0.050,0,0,n/a,third ECO round (before +0.092 ns and hold +0.008 ns at fast); 12 cells added; 28 nets routed again; 0 violations (8 diodes); 25 min
 flow-18,mended (canceller sign; BIST take and reset),6_final,0.091,0.00,-0.012,0,0,1168740,signoff run --record (build/signoff/record_flow18): SIGNOFF FAIL; slack fails on output hold at 13 eq_ ports at fast (ECO read the SDC before the parasitics) and clocks on port skew 0.659 ns at 6 registers at slow; mutants open; drc with extra rules and lvs pass; own checks pass
-flow-19,mended (canceller sign; BIST take and reset),5_4_eco,0.101,0.00,0.050,0,n/a,n/a,make signoff from flow-18's route at 0e5fb72 (SDC after the parasitics; output hold at port buffers; early port registers' clocks delayed); first round's repair: 12 clock buffers at 6 port registers and 58 output delay cells; 0 router violations and 0 antenna nets (229 diodes) in 94 min; on sign-off's parasitics of its finish setup +0.062 ns and port skew 0.42 ns at slow but hold -1.443 ns at 405 macro BIST pins at slow (clock_split_527371 drives 0.64 pF ahead of the macros' clock mux); second round running at landing
+flow-19,mended (canceller sign; BIST take and reset),5_4_eco,0.101,0.00,0.050,0,n/a,n/a,make signoff from flow-18's route at 0e5fb72 (SDC after the parasitics; output hold at port buffers; early port registers' clocks delayed); first round's repair: 12 clock buffers at 6 port registers and 58 output delay cells; 0 router violations and 0 antenna nets (229 diodes) in 94 min; on sign-off's parasitics of its finish setup +0.062 ns and port skew 0.42 ns at slow but hold -1.443 ns at 405 macro BIST pins at slow (clock_split_527371 drives 0.64 pF ahead of the macros' clock mux); second round stopped for the fix in f5001b5
+flow-19,mended (canceller sign; BIST take and reset),5_4_eco,0.101,0.00,0.050,0,0,n/a,second attempt at f5001b5 (antenna diodes no clock loads; clock nets kept in their pins' box): 8 split buffers; 2 clock nets given guides over their box; 2123 cells added; 0 router violations and 0 antenna nets (222 diodes) in 49 min; on sign-off's parasitics of its finish setup +0.081 ns and hold -0.029 ns at 1 endpoint at slow
+flow-19,mended (canceller sign; BIST take and reset),5_5_eco,0.081,0.00,0.050,0,0,n/a,second round: 783 cells added (19 port registers given a tree buffer); 0 violations (7 diodes); 31 min; on sign-off's parasitics of its finish setup -0.025 ns at 3 endpoints at slow and hold -0.057 ns at 3 endpoints at fast
+flow-19,mended (canceller sign; BIST take and reset),5_6_eco,0.026,0.00,0.050,0,0,n/a,third round: 128 cells added and 5 resized; 0 violations (8 diodes); 21 min
+flow-19,mended (canceller sign; BIST take and reset),6_final,0.022,0.00,0.007,0,0,1171890,make signoff checks stage at 75a73f1 (release): SIGNOFF FAIL; clocks fails on port skew 0.513 ns at slow (u_pilot.pilot_z_i[4]_reg late behind the detoured clk trunk net); slack fails only on its stale pending row; mutants open; hold +0.043 ns at fast and +0.007 ns at typical; own checks pass

@@ -147,3 +147,6 @@ give its CPUs to flow-20. The macros' clk branch also passes the detoured
 trunk net, so the macro reads, the worst setup paths, start 0.66 ns after
 their capture registers' clock where the plan has them early; flow-20's
 reroute of that net is expected to move them, which was not measured.
+The ECO repairs hold at slow and fast only, and sign-off also times the
+typical corner, where an input path (``fft_q[0]`` to
+``u_pilot.boosted_q[0]_reg``) holds by 7 ps.

@@ -141,6 +141,22 @@ their box by 17 to 246 um. Commit ccd32cf routes each clock net that leaves
 its box by more than two gcells again inside it, and flow-20 runs the ECO
 rounds with it from the same route.
 
+flow-20, in a copy of this clone on CPUs 6 to 11 at the same thread
+counts, rerouted the eleven clock nets in its first round (13 with the two
+that the incremental global route sent out of their box) and routed clean
+with 229 diodes in 98 minutes. On sign-off's parasitics of its finish the
+clk mean at slow fell from 2.927 to 2.781 ns, the port registers lie from
+0.326 ns before it (``u_tracker.start_pending_reg``) to 0.343 ns after it
+(``u_pilot.pilot_z_i[4]_reg``), and the second round began at +0.113 ns of
+setup with no hold endpoint and no early port register::
+
+   [INFO FLW-0798] ECO clock nets: 11 routed out of their pins' box, to be routed again inside it
+   [INFO FLW-0760] ECO before: setup 0.113 ns (0 endpoints), TNS 0.000 ns, hold 0.001 ns (0 endpoints), 0 slew and 7 capacitance violators
+
+The skew figures come from a session of the project's own, with the ECO's
+port register and mean arrival procedures, not from sign-off. flow-20 was
+in its second round at the time of writing.
+
 Not run on flow-19: ``make decks`` (the kit's extra DRC rules, which the
 release sign-off leaves out above 10,000 cells), stopped after an hour to
 give its CPUs to flow-20. The macros' clk branch also passes the detoured

@@ -33,8 +33,10 @@ ran its release sign-off. It passes every check but two. Port skew at slow
 misses by 13 ps at one register, `u_pilot.pilot_z_i[4]_reg`, whose clock
 comes late because a clock net of the main route runs round the macro
 column. The mutants miss is the one of Release 1.0. flow-20 runs the ECO
-rounds again with that clock net routed inside its pins' box, and had not
-finished when this revision was written (`runs/flow-19-clock-mux-nets.rst`).
+rounds again with that clock net routed inside its pins' box. Its first
+round brought every port register within 0.35 ns of the clock's mean at
+slow, but flow-20 had not finished when this revision was written
+(`runs/flow-19-clock-mux-nets.rst`).
 There is therefore no signed-off database of the present RTL. The open
 items stand in `signoff/pending`.
 

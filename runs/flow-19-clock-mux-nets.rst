@@ -154,8 +154,11 @@ setup with no hold endpoint and no early port register::
    [INFO FLW-0760] ECO before: setup 0.113 ns (0 endpoints), TNS 0.000 ns, hold 0.001 ns (0 endpoints), 0 slew and 7 capacitance violators
 
 The skew figures come from a session of the project's own, with the ECO's
-port register and mean arrival procedures, not from sign-off. flow-20 was
-in its second round at the time of writing.
+port register and mean arrival procedures, not from sign-off. The second
+round added 88 cells in 20 minutes, and the third began at +0.113 ns of
+setup and +0.169 ns of hold at slow, with 13 slew and 3 capacitance
+violators to repair. flow-20 was in its third round at the time of writing,
+and its sign-off has not run.
 
 Not run on flow-19: ``make decks`` (the kit's extra DRC rules, which the
 release sign-off leaves out above 10,000 cells), stopped after an hour to

@@ -7,9 +7,10 @@ the interface description: the outline and the PLL keep-out, the pins, the
 clocks and resets, the port budgets, the power grid and its IR drop, the
 power figures, the views, BIST and scan. The outline, pins and grid are
 those of every run since flow-15, whose floorplan scripts have not changed,
-and the abstract of flow-19, the layout of the present RTL, equals Release
-1.0's. The scan, drop and power figures are read from flow-19's final
-routed database, which is not signed off (the README gives its open items).
+and the abstract of flow-20, the layout of the present RTL and of Release
+1.1, equals Release 1.0's. The scan, drop and power figures are read from
+flow-20's final routed database, which is not signed off (the README gives
+its open items).
 
 Outline
 -------
@@ -481,13 +482,12 @@ leaves out the vias at any crossing, is not covered by the figure below.
      - 0.083% (1.00 mV)
      - (2398.82, 1001.37)
    * - VSS
-     - 0.083% (0.99 mV)
-     - (810.01, 203.81)
+     - 0.082% (0.99 mV)
+     - (806.37, 203.99)
 
-The drop is from sign-off of flow-19's final database (the checks stage of
+The drop is from sign-off of flow-20's final database (the checks stage of
 its ``make signoff``), static, at 1.2 V, with the power of the whole
-workload run (50.0 mW, of which 13 mW are the macros at their full-load
-estimate). Sign-off of flow-16's database had given 0.17% on VDD at the top
+workload run (49.6 mW, which includes 2.0 mW for each macro). Sign-off of flow-16's database had given 0.17% on VDD at the top
 of the short straps below the keep-out, and the cause of the difference was
 not looked into. Full load draws more than the average, so its drop would be
 somewhat higher, an estimate that was not run. The
@@ -498,7 +498,7 @@ Power
 -----
 
 The power figures are the standard cells' power in the three windows of the
-testbench's workload run, simulated on flow-19's final netlist and read with
+testbench's workload run, simulated on flow-20's final netlist and read with
 its extracted parasitics at the typical corner (typ_1p20V_25C) by
 ``make power``. Full load is two-branch 2K with every burst at the minimum
 gap (1,289 to 118,455 ns), one-branch 2K has one burst where full load has
@@ -518,34 +518,34 @@ cell delays, so glitch power is not counted.
      - Total
      - Share of full load
    * - full load
-     - 17.97
-     - 21.81
-     - 1.71
-     - 14.30
-     - 0.66
-     - 56.46
+     - 17.657
+     - 21.806
+     - 1.713
+     - 14.271
+     - 0.533
+     - 55.980
      - 100%
    * - one-branch 2K
-     - 11.91
-     - 11.49
-     - 1.53
-     - 7.23
-     - 0.33
-     - 32.49
-     - 57.55%
+     - 11.604
+     - 11.486
+     - 1.530
+     - 7.215
+     - 0.269
+     - 32.103
+     - 57.35%
    * - idle
-     - 5.83
-     - 0.34
-     - 1.45
-     - 0.01
-     - 0.00
-     - 7.63
-     - 13.51%
+     - 5.534
+     - 0.335
+     - 1.447
+     - 0.009
+     - 0.001
+     - 7.325
+     - 13.08%
 
 The specification's limits are idle at most 15% and one-branch 2K at most
 60% of full load. The clock tree is every cell that a clock reaches from its
 port other than a flip-flop, clock gates included, and the hold buffers are
-the 3,782 delay cells named hold_load_N. ``make gated`` on the same netlist
+the 3,021 delay cells and buffers named hold_load_N or holdN. ``make gated`` on the same netlist
 counts 6,242 of 6,547 flip-flops, 95.34%, behind 128 clock gates, against the
 limit of at least 90%.
 
@@ -569,7 +569,7 @@ the GDS and the SPEF files comes from an OpenROAD session of its own that
 reads the database afresh, and the target fails if any file is missing or
 empty. The abstract, the timing models and the constraints are also
 committed under ``views/``, and sign-off compares them with the ones that
-each full run builds. The committed views are flow-19's.
+each full run builds. The committed views are flow-20's (Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -639,8 +639,8 @@ its minimum library, in OpenSTA for example::
 
 Setup at a neighbour then uses the latest and hold the earliest arrival. A
 chip that loads only the plain model checks hold against the latest arrival.
-On flow-19's final database the earliest arrival comes up to 1.22 ns
-before the latest at slow and 0.49 ns at fast (``bist_dout[47]``), so such a
+On flow-20's final database the earliest arrival comes up to 1.10 ns
+before the latest at slow and 0.45 ns at fast (``bist_dout[47]``), so such a
 check can pass by that much where the block's output would fail it. VDD and VSS appear in the models as input
 pins.
 
@@ -708,7 +708,7 @@ the hclk ones, so the chip must shift chain 7 on hclk. ``scan_en`` selects
 shift and is also the clock gates' test enable, which holds every gate open
 while it is high. ``test_mode`` bypasses the reset synchronizers, so that
 the resets come straight from their ports. The lengths below are those that
-the flow stitched for flow-18 and flow-19.
+the flow stitched for flow-18, flow-19 and flow-20.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,121 @@
-Scorpius-CE Release 1.0
-=======================
+Scorpius-CE releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 hands Scorpius-CE to chip integration as the final routed
+database of run flow-20 and its views. Its RTL carries three mends of
+Release 1.0: the inter-carrier interference canceller's sign, the BIST
+port's condition for taking a command, and the port's return to idle in
+reset. Its views hold, at each corner, sign-off's own extraction, a timing
+model written on it and an early timing model for the chip's minimum
+analysis, and ``make signoff`` now resumes stage by stage and records each
+stage's wall time. Setup and hold in both modes at every corner, port skew,
+slew, capacitance, routing, antennas, the grid and its IR drop, DRC and LVS
+pass on this database, and so do the power targets and every check of the
+project's own. The block is released with the one miss of Release 1.0 open
+and is not signed off: the bench catches 25 of 30 drawn mutants where the
+bar asks for 26.
+
+Source
+~~~~~~
+
+flow-18 ran ``make signoff`` in a fresh clone with ``build/`` empty at
+commit 38d3213, through synthesis, placement, tree, route and the first
+finish. Its first ECO round stopped twice on faults of the ECO scripts,
+and the clone finished the three rounds at c70fc68. Its sign-off found two
+more faults of the ECO scripts. flow-19 ran the three ECO rounds again in a
+copy of that clone at f5001b5, and flow-20 in a copy of flow-19's clone
+at ccd32cf, resumed once at 022234e. The views were committed at cc28763,
+before the checks stage. Each resumed run reused the stages whose inputs
+had not changed, so Release 1.1's route is flow-18's. Two scripts that
+those stages read changed after 38d3213, in code that they do not reach on
+this design. A rebuild from a clean checkout at the present commit has not
+run. The records are ``runs/flow-18-mended-rtl.rst``,
+``runs/flow-19-clock-mux-nets.rst`` and ``runs/flow-20-clock-box.rst``.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it gave
+   * - The checks stage of flow-20's ``make signoff``, whose sign-off step is ``signoff run signoff/scorpius_ce.toml --release``
+     - SIGNOFF FAIL: 28 checks pass, ``mutants`` fails, ``clocks`` fails only on its pending row (port skew 0.343 ns at slow, within 0.5 ns), ``lock`` not applicable in the clone; scan-shift, xcheck, power, gated, tie-check and check-views pass
+   * - ``make power`` on the views' netlist and typical SPEF
+     - idle 13.08% and one-branch 2K 57.35% of full load (55.98 mW), PASS
+   * - ``make gated``
+     - 95.34% of 6,547 flip-flops behind clock gates, PASS
+   * - ``make check-views``
+     - abstract and the six timing models read back, VIEWS PASS
+   * - ``make scan-shift``
+     - all eight chains shift, SCAN PASS
+   * - ``bash .ci/run`` on a clean clone
+     - 8 of 8 steps pass at commit cc28763 in 2,163 s on three CPUs beside other runs
+
+Views
+~~~~~
+
+``make views`` wrote the views from ``6_final.odb`` (SHA-256 beginning
+63307ba96400a700). The LEF, the Liberty files and the SDC were committed
+under ``views/`` at commit cc28763, and the release sign-off's ``rebuilt``
+check found them equal to the ones built. The LEF equals Release 1.0's. The
+GDS, netlists and SPEF are not kept in the repository.
+
+.. list-table:: SHA-256, first 16 hexadecimal digits
+   :header-rows: 1
+
+   * - File
+     - Digest
+   * - scorpius_ce.gds
+     - 569d6018da0bd4db
+   * - scorpius_ce.lef
+     - b9913d2dc83e12e7
+   * - scorpius_ce.v
+     - 328786bb3b425184
+   * - scorpius_ce_lvs.v
+     - 561fb06f8f6c6be3
+   * - scorpius_ce_slow.spef
+     - 8b0f9720eb9d7353
+   * - scorpius_ce_typ.spef
+     - 3f9c826e1ec869b2
+   * - scorpius_ce_fast.spef
+     - 60bd93948c75fadd
+   * - scorpius_ce_slow.lib, scorpius_ce_slow_early.lib
+     - 198111ae5ffae13b, 5374c4502dac4cb8
+   * - scorpius_ce_typ.lib, scorpius_ce_typ_early.lib
+     - 03b825e6a71adccd, b738cca2bc529039
+   * - scorpius_ce_fast.lib, scorpius_ce_fast_early.lib
+     - 946f8cc7b8b8b322, 06a380099220229f
+   * - scorpius_ce_func.sdc
+     - 2133f592a3d9c54f
+   * - scorpius_ce_scan_shift.sdc
+     - c4563b065fa35750
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - Mutants (``mutants``)
+     - 25 of 30, against 26 needed; control 19 of 20
+     - The five survivors of Release 1.0, for the reasons given below. The ici_doppler case and the bist run's reset rounds added for the mends reach none of them.
+   * - Clean rebuild (``signoff_run``)
+     - not run
+     - Release 1.1 comes from resumed runs on flow-18's route, as above.
+   * - Kit's extra DRC rules in ``make signoff``
+     - left out
+     - A release of over 10,000 cells leaves them out. ``make decks`` runs them.
+
+Release 1.0
+-----------
 
 Release 1.0 hands Scorpius-CE to chip integration as the routed database of
 run flow-17, ``make signoff`` from a clean checkout, and its views. The
@@ -9,16 +125,12 @@ its IR drop, DRC and LVS pass on this database, and so do the power targets.
 The block is released with one miss open and is not signed off: the bench
 catches 25 of 30 drawn mutants where the bar asks for 26.
 
-Release 1.0 is built from the RTL before three later mends: the
-inter-carrier interference canceller's sign, the BIST port's condition for
-taking a command, and its return to idle in reset. Its layout and views
-therefore do not match the present RTL. The layout of the mended RTL, run
-flow-19, passes its release sign-off but for port skew at one register and
-the mutants. Release 1.0's views are at commit 4edd5be, and the views under
-``views/`` are now flow-19's. No later release has been made.
+Release 1.0 is built from the RTL before the three mends of Release 1.1, so
+its layout and views do not match the present RTL. Its views are at commit
+4edd5be.
 
 Source
-------
+~~~~~~
 
 flow-17 ran ``make signoff`` in a fresh clone with ``build/`` empty. It
 started at commit f1a0b24 and stopped after the first finish on a fault of
@@ -36,7 +148,7 @@ first ECO round and its final database have the same SHA-256 digests as
 flow-17's.
 
 Runs
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +182,7 @@ The run records are ``runs/flow-16-eco-routes.rst`` and
 ``runs/signoff.csv``, written from ``s26``, equal to its figures.
 
 Views
------
+~~~~~
 
 ``make views`` wrote the views from ``6_final.odb`` (SHA-256 beginning
 28098e6b4da26fc1) in flow-16 and again in flow-17. The LEF, the Liberty files
@@ -108,7 +220,7 @@ flow-16's. flow-17's files are the same, except that its GDS
      - 064ebba4ed31343e
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -138,34 +138,17 @@ out of its pins' box. The buffer took 0.57 ns at slow against 0.45 ns in
 flow-18, and every register behind it came 0.12 ns later. The ECO
 moves early registers only. Ten more clock nets of the final database leave
 their box by 17 to 246 um. Commit ccd32cf routes each clock net that leaves
-its box by more than two gcells again inside it, and flow-20 runs the ECO
-rounds with it from the same route.
-
-flow-20, in a copy of this clone on CPUs 6 to 11 at the same thread
-counts, rerouted the eleven clock nets in its first round (13 with the two
-that the incremental global route sent out of their box) and routed clean
-with 229 diodes in 98 minutes. On sign-off's parasitics of its finish the
-clk mean at slow fell from 2.927 to 2.781 ns, the port registers lie from
-0.326 ns before it (``u_tracker.start_pending_reg``) to 0.343 ns after it
-(``u_pilot.pilot_z_i[4]_reg``), and the second round began at +0.113 ns of
-setup with no hold endpoint and no early port register::
-
-   [INFO FLW-0798] ECO clock nets: 11 routed out of their pins' box, to be routed again inside it
-   [INFO FLW-0760] ECO before: setup 0.113 ns (0 endpoints), TNS 0.000 ns, hold 0.001 ns (0 endpoints), 0 slew and 7 capacitance violators
-
-The skew figures come from a session of the project's own, with the ECO's
-port register and mean arrival procedures, not from sign-off. The second
-round added 88 cells in 20 minutes, and the third began at +0.113 ns of
-setup and +0.169 ns of hold at slow, with 13 slew and 3 capacitance
-violators to repair. flow-20 was in its third round at the time of writing,
-and its sign-off has not run.
+its box by more than two gcells again inside it. flow-20 ran the ECO
+rounds with it from the same route and passes port skew
+(``runs/flow-20-clock-box.rst``).
 
 Not run on flow-19: ``make decks`` (the kit's extra DRC rules, which the
 release sign-off leaves out above 10,000 cells), stopped after an hour to
 give its CPUs to flow-20. The macros' clk branch also passes the detoured
-trunk net, so the macro reads, the worst setup paths, start 0.66 ns after
-their capture registers' clock where the plan has them early; flow-20's
-reroute of that net is expected to move them, which was not measured.
+trunk net, so the macro reads, the worst setup paths, start after their
+capture registers' clock where the plan has them early (0.24 to 0.36 ns
+between the latest arrivals at slow, read in the project's own session
+after flow-20; flow-20 has them 0.50 to 0.64 ns early).
 The ECO repairs hold at slow and fast only, and sign-off also times the
 typical corner, where an input path (``fft_q[0]`` to
 ``u_pilot.boosted_q[0]_reg``) holds by 7 ps.

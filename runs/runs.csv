@@ -83,4 +83,6 @@ flow-19,mended (canceller sign; BIST take and reset),5_5_eco,0.081,0.00,0.050,0,
 flow-19,mended (canceller sign; BIST take and reset),5_6_eco,0.026,0.00,0.050,0,0,n/a,third round: 128 cells added and 5 resized; 0 violations (8 diodes); 21 min
 flow-19,mended (canceller sign; BIST take and reset),6_final,0.022,0.00,0.007,0,0,1171890,make signoff checks stage at 75a73f1 (release): SIGNOFF FAIL; clocks fails on port skew 0.513 ns at slow (u_pilot.pilot_z_i[4]_reg late behind the detoured clk trunk net); slack fails only on its stale pending row; mutants open; hold +0.043 ns at fast and +0.007 ns at typical; own checks pass
 flow-20,mended (canceller sign; BIST take and reset),5_4_eco,0.101,0.00,0.050,0,0,n/a,make signoff from flow-18's route at ccd32cf (clock nets routed out of their pins' box routed again inside it) on CPUs 6 to 11: 11 such nets plus 2 from the incremental global route; 2123 cells added; 0 router violations and 0 antenna nets (229 diodes) in 98 min; on sign-off's parasitics of its finish setup +0.113 ns and hold +0.001 ns at slow; port registers -0.326 to +0.343 ns from the clk mean (own session)
-flow-20,mended (canceller sign; BIST take and reset),5_5_eco,0.113,0.00,0.051,0,0,n/a,second round: 88 cells added and 7 resized; no early port register; 0 router violations and 0 antenna nets (12 diodes) in 20 min; on sign-off's parasitics of its finish setup +0.113 ns and hold +0.169 ns at slow with 13 slew and 3 capacitance violators; third round running at landing
+flow-20,mended (canceller sign; BIST take and reset),5_5_eco,0.113,0.00,0.051,0,0,n/a,second round: 88 cells added and 7 resized; no early port register; 0 router violations and 0 antenna nets (12 diodes) in 20 min; on sign-off's parasitics of its finish setup +0.113 ns and hold +0.169 ns at slow with 13 slew and 3 capacitance violators
+flow-20,mended (canceller sign; BIST take and reset),5_6_eco,0.113,0.00,0.052,0,0,n/a,third round resumed at 022234e: 3 drivers sized up for 13 slew and 3 capacitance violators and 5 cells added; 0 router violations and 0 antenna nets (0 diodes) in 12 min
+flow-20,mended (canceller sign; BIST take and reset),6_final,0.113,0.00,0.036,0,0,1159200,make signoff checks stage after views commit cc28763 (release): SIGNOFF FAIL on mutants and on the clocks pending row alone (port skew 0.343 ns at slow); hold +0.169/+0.096/+0.036 ns at slow/typ/fast; IR 0.083%; own checks pass (idle 13.08% and one-branch 57.35% of 55.98 mW; gated 95.34%)

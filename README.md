@@ -9,44 +9,44 @@ the equalizer exactly 32 cycles after it arrived. It is one flat block on IHP
 SG13G2 with a 117.5 MHz core clock, a 50 MHz AHB-Lite fabric clock and six
 512x64 single-port SRAMs.
 
-![Routed layout of run flow-19](doc/images/routed.png)
+![Routed layout of run flow-20](doc/images/routed.png)
 
-The picture is the routed design of run flow-19, the layout of the present
-RTL: the six macros as three pairs in one column on the west edge, each pair's channel wires leaving east
+The picture is the routed design of run flow-20, the layout of the present
+RTL and of Release 1.1: the six macros as three pairs in one column on the west edge, each pair's channel wires leaving east
 through its mouth, the PLL keep-out at the north-east corner, and the
 standard cells east of the column.
 
-## Release 1.0 and the RTL after it
+## Releases
 
-Release 1.0 of the block was built by `make signoff` from a clean checkout
-(run flow-17, finished at commit 4edd5be) and is **not signed off**: its
-release sign-off gives SIGNOFF FAIL, with 29 checks passed and only
-`mutants` failed. `doc/release.rst` records it.
+Release 1.1 hands the present RTL to chip integration as the final routed
+database of run flow-20 and its views, committed at cc28763. It is **not
+signed off**. Its release sign-off, the checks stage of `make signoff`, gives
+SIGNOFF FAIL with 28 checks passed and `mutants` failed, the miss of
+Release 1.0. The `clocks` check failed only on its pending row, which named
+a port skew miss of the run before that flow-20 mended, and the row was
+removed after the run. Every check of the project's own passes.
 
-The RTL has changed since, to mend three defects of Release 1.0: the
+Release 1.1 mends three defects of Release 1.0 (run flow-17): the
 inter-carrier interference canceller added the first-order interference
 instead of removing it, a BIST write presented in the first cycles of
 hresetn could reach a macro, and a power-up state could run the BIST
-hand-over without `bist_en`. The layout of the mended RTL is run flow-19,
-flow-18's route with three ECO rounds of mended scripts, and `make signoff`
-ran its release sign-off. It passes every check but two. Port skew at slow
-misses by 13 ps at one register, `u_pilot.pilot_z_i[4]_reg`, whose clock
-comes late because a clock net of the main route runs round the macro
-column. The mutants miss is the one of Release 1.0. flow-20 runs the ECO
-rounds again with that clock net routed inside its pins' box. Its first
-round brought every port register within 0.35 ns of the clock's mean at
-slow, but flow-20 had not finished when this revision was written
-(`runs/flow-19-clock-mux-nets.rst`).
-There is therefore no signed-off database of the present RTL. The open
-items stand in `signoff/pending`.
+hand-over without `bist_en`. Its views add an early timing model at each
+corner and take each corner's SPEF from sign-off's own extraction. flow-20
+is a resumed `make signoff`, not a rebuild from a clean checkout. It ran the
+three ECO rounds, the views and the checks stage with the present scripts
+on the synthesis, placement, tree and route of flow-18, in the build folder
+that flow-18's `make signoff` made (`runs/flow-20-clock-box.rst`).
+`doc/release.rst` records both releases, and the open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
 The first seven rows are of the present RTL, from `bash .ci/run` on a clean
-clone at commit b29a3c5. The rows from the cell count on are of flow-19, the
-present RTL's layout, from the checks stage of its `make signoff` at commit
-75a73f1, which runs the release sign-off and the project's own checks on its
-final database. Release 1.0's figures are in `doc/release.rst`.
+clone at commit b29a3c5. The rows from the cell count on are of flow-20, the
+present RTL's layout and Release 1.1, from the checks stage of its
+`make signoff` after commit cc28763, which runs the release sign-off and the
+project's own checks on its final database. Release 1.0's figures are in
+`doc/release.rst`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -58,31 +58,30 @@ final database. Release 1.0's figures are in `doc/release.rst`.
 | Negative rounding ties of K1 and K0 P01p | seen by the bench | both copies rounding toward zero fail | `make tie-check`, same |
 | No unknown control output after reset | four-state simulation | pass, with every case statement as a mux tree | `make xcheck`, same |
 | Cells | about 61,000 planned (the requirements' 31,000, corrected at the first synthesis), 62,000 in the limits | 61,162 without ABC buffers (849,903 um2) | flow-18 synthesis |
-| Setup, signed off | met at slow in both modes, 8.51 ns with 0.26 ns uncertainty and 5% derate | met, +0.022 ns | flow-19 `make signoff` |
-| Hold, signed off | met at every corner, 50 ps uncertainty | met, +0.007 ns at typical (fft_q[0]), +0.043 ns at fast, outputs included | same |
+| Setup, signed off | met at slow in both modes, 8.51 ns with 0.26 ns uncertainty and 5% derate | met, +0.113 ns | flow-20 `make signoff` |
+| Hold, signed off | met at every corner, 50 ps uncertainty | met, +0.169 ns at slow, +0.096 ns at typical, +0.036 ns at fast (a BIST write data bit at a macro), outputs +0.176 ns at fast | same |
 | Slew, capacitance, fanout | sign-off | met at every corner; every port buffered | same |
 | Register equivalence with the RTL (`rtl`, `equiv`) | sign-off | pass | same |
 | Routing, antennas | no violation | pass, 0 router violations and 0 antenna nets | same |
-| Clocks | port registers within 0.5 ns of the mean | **missed**, 0.513 ns at slow (u_pilot.pilot_z_i[4]_reg, late), 1 of 226 over | same |
+| Clocks | port registers within 0.5 ns of the mean | met, 0.343 ns at slow (u_pilot.pilot_z_i[4]_reg, late), 0 of 226 over | same |
 | Grid, parasitics, crossings | sign-off | pass | same |
-| Static IR drop | at most 3% per rail | 0.083% (1.00 mV) on VDD, 0.083% on VSS | same |
-| DRC, LVS | no violation | pass, without the kit's extra DRC rules | same; the extra rules passed on flow-18 and have not run on flow-19 |
+| Static IR drop | at most 3% per rail | 0.083% (1.00 mV) on VDD, 0.082% (0.99 mV) on VSS | same |
+| DRC, LVS | no violation | pass, without the kit's extra DRC rules | same; the extra rules passed on flow-18, and `make decks` had not finished on flow-20 at this revision |
 | Outline | about 1.6:1, 52% starting utilization | die 2469.60 x 1546.02 um, core 2450.40 x 1530.90 um | RTL freeze |
-| Idle power | at most 15% of full load | 13.51%, 7.63 of 56.46 mW | `make power` on flow-19's final netlist, extracted, typical corner |
-| One-branch 2K power | at most 60% of full load | 57.55%, 32.49 mW | same |
+| Idle power | at most 15% of full load | 13.08%, 7.32 of 55.98 mW | `make power` on flow-20's final netlist, extracted, typical corner |
+| One-branch 2K power | at most 60% of full load | 57.35%, 32.10 mW | same |
 | Flip-flops behind clock gates | at least 90% | 95.34% of 6,547 | `make gated`, same netlist |
-| Scan shift through every chain | eight chains | pass, seven of 877 flip-flops on clk and one of 380 on hclk | `make scan-shift` on flow-19's final database |
-| Hand-off views | GDS, LEF, Liberty at slow and fast | GDS, LEF, Liberty and early Liberty at slow, typical and fast, netlists, SPEF, SDC of both modes; read back within 2% or 5 ps | `make views`, `make check-views` in flow-19 |
+| Scan shift through every chain | eight chains | pass, seven of 877 flip-flops on clk and one of 380 on hclk | `make scan-shift` on flow-20's final database |
+| Hand-off views | GDS, LEF, Liberty at slow and fast | GDS, LEF, Liberty and early Liberty at slow, typical and fast, netlists, SPEF, SDC of both modes; read back within 2% or 5 ps | `make views`, `make check-views` in flow-20 |
 
-The layout figures are from sign-off of flow-19's final database with
-sign-off's own extraction at three corners. Its figures lie within 2% of
-`runs/signoff.csv`, which flow-18's non-release run recorded. The power
-windows come from the testbench's workload run on the same netlist with its
-extracted parasitics, standard cells only, as the specification asks. The
-six macros add an estimated 11.93 mW at full load, priced from their Liberty
-at the accesses counted in the run. Sign-off's own power figure, 50.0 mW, is
-the average over the whole workload run at the typical corner and includes
-2.0 mW for each macro.
+The layout figures are from sign-off of flow-20's final database with
+sign-off's own extraction at three corners. The power windows come from the
+testbench's workload run on the same netlist with its extracted parasitics,
+standard cells only, as the specification asks. The six macros add an
+estimated 11.93 mW at full load, priced from their Liberty at the accesses
+counted in the run. Sign-off's own power figure, 49.6 mW, is the average
+over the whole workload run at the typical corner and includes 2.0 mW for
+each macro.
 
 ## RTL freeze
 
@@ -124,21 +123,27 @@ take each corner's SPEF from sign-off's own extraction and add an early
 timing model at each corner, and `make signoff` resumes stage by stage in
 its build folder.
 
-Closed in Release 1.0: function, throughput and latency, coverage, setup and
-hold in both modes at every corner, slew, capacitance and fanout, routing, antennas, grid, IR drop,
-clocks, crossings, register equivalence, DRC, LVS, the power targets, the
-gated share, scan shift, and the views with their readback.
+flow-18 laid out the mended RTL from synthesis, and its sign-off found two
+faults of the ECO scripts (`runs/flow-18-mended-rtl.rst`). flow-19 and
+flow-20 ran the three ECO rounds again from its route with the mended
+scripts. flow-19 missed port skew at one register behind a clock net that
+the main route had sent round the macro column
+(`runs/flow-19-clock-mux-nets.rst`), and flow-20, whose ECO routes such
+clock nets again inside their pins' box, passes it.
+
+Closed in Release 1.1, as in Release 1.0: function, throughput and latency,
+coverage, setup and hold in both modes at every corner, slew, capacitance and
+fanout, routing, antennas, grid, IR drop, clocks, crossings, register
+equivalence, DRC, LVS, the power targets, the gated share, scan shift, and
+the views with their readback.
 
 The open items, also in `signoff/pending`, and limits:
 
-- The present RTL has no signed-off layout. flow-19's final database
-  misses port skew at slow by 13 ps at `u_pilot.pilot_z_i[4]_reg`
-  (`clocks`). The register's clock comes late because the clk trunk net
-  that also feeds the macros' clock mux runs 585 um out of its pins' box
-  round the macro column, a detour of the main route that the ECO kept.
-  The ECO now routes such clock nets again inside their box, and flow-20
-  reruns the three ECO rounds with it from the same route. Its sign-off has
-  not run. The views under `views/` are flow-19's.
+- Release 1.1's database comes from a resumed `make signoff` on flow-18's
+  route (`signoff_run`). A rebuild from a clean checkout at the present
+  commit has not run. Two scripts that the stages up to the route read
+  have changed since flow-18, in code that those stages do not reach on
+  this design, which the flow-20 record explains.
 - A rerun of `make signoff` skips the project's own stages by content, but
   OpenROAD-flow-scripts judges synthesis through detailed route by file
   dates, so a fresh checkout over an old build folder runs them again.
@@ -153,8 +158,8 @@ The open items, also in `signoff/pending`, and limits:
 - `make signoff` judges as a release, which leaves out the kit's extra DRC
   rules above 10,000 cells. `make decks` runs them, and they passed on
   flow-17's database in 88 minutes on five threads, and on flow-18's in
-  162 minutes on six threads beside other runs. They have not run on
-  flow-19's.
+  162 minutes on six threads beside other runs. On flow-20's they had not
+  finished at this revision.
 - The GDS, netlists and SPEF of the views are built by `make views` and are
   not kept in the repository, which holds no netlist, GDS or SPEF. The LEF,
   the Liberty files and the SDC of both modes are committed under `views/`.

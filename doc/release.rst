@@ -45,6 +45,8 @@ Runs
      - What it gave
    * - The checks stage of flow-20's ``make signoff``, whose sign-off step is ``signoff run signoff/scorpius_ce.toml --release``
      - SIGNOFF FAIL: 28 checks pass, ``mutants`` fails, ``clocks`` fails only on its pending row (port skew 0.343 ns at slow, within 0.5 ns), ``lock`` not applicable in the clone; scan-shift, xcheck, power, gated, tie-check and check-views pass
+   * - ``signoff run signoff/scorpius_ce.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions,sdc,corners,parasitics,electrical`` in the run clone
+     - ``runs/signoff.csv`` written, 22 figures (``build/signoff/record_flow20``); the release run's record check, which compared flow-18's file, had passed
    * - ``make power`` on the views' netlist and typical SPEF
      - idle 13.08% and one-branch 2K 57.35% of full load (55.98 mW), PASS
    * - ``make gated``

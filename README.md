@@ -75,7 +75,8 @@ project's own checks on its final database. Release 1.0's figures are in
 | Hand-off views | GDS, LEF, Liberty at slow and fast | GDS, LEF, Liberty and early Liberty at slow, typical and fast, netlists, SPEF, SDC of both modes; read back within 2% or 5 ps | `make views`, `make check-views` in flow-20 |
 
 The layout figures are from sign-off of flow-20's final database with
-sign-off's own extraction at three corners. The power windows come from the
+sign-off's own extraction at three corners, and `runs/signoff.csv` records
+its main figures (`signoff run --record` on the same database). The power windows come from the
 testbench's workload run on the same netlist with its extracted parasitics,
 standard cells only, as the specification asks. The six macros add an
 estimated 11.93 mW at full load, priced from their Liberty at the accesses

@@ -4,11 +4,11 @@ flow-20: clock nets routed inside their pins' box
 flow-20 runs the three ECO rounds of ``make signoff`` again from flow-18's
 detailed route, with the clock net guard of commit ccd32cf. It runs in a
 copy of flow-19's clone, so the route, the first finish and sign-off's
-parasitics of it are reused, on CPUs 6 to 11 with the Makefile's thread
-counts (6 threads, and 6 for detailed routing). The run was stopped once
-at the end of a session, in the third round, and the same clone resumed
-at commit 022234e, which changes records only. The ledger found every
-earlier stage up to date and reran the third round from its start.
+parasitics of it are reused. It runs on CPUs 6 to 11 at the Makefile's
+6 threads, which every ECO stage uses, its detailed routes included. The
+run was stopped once in the third round, and the same clone resumed at
+commit 022234e, which changes records only. The ledger found every earlier
+stage up to date and reran the third round from its start.
 
 Cause
 -----
@@ -69,9 +69,10 @@ fails now, and the row was removed after the run::
    FAIL  mutants      1 of 2 items passed, 1512 s
    SIGNOFF FAIL scorpius_ce (not signed off): 28 passed; failed: mutants, clocks; not applicable: lock, frozen, levels, faults
 
-Port skew at slow is 0.343 ns at ``u_pilot.pilot_z_i[4]_reg``, which is now
-0.343 ns after the clk mean of 2.782 ns. The project's own session with the
-ECO's procedures gave the same figure before the run. The scan shift,
+The latest port register at slow is still ``u_pilot.pilot_z_i[4]_reg``, now
+0.343 ns after the clk mean of 2.782 ns, within the bound of 0.5 ns. A
+session of the project's own with the ECO's procedures gave the same figure
+before the run. The scan shift,
 four-state, power, gated, tie-check and view readback checks pass.
 
 .. list-table::
@@ -120,8 +121,8 @@ counts leave out fillers and the macros and include antenna diodes.
 Wall time by stage
 ------------------
 
-From ``build/stages/times.txt`` of the clone. The first round ran in the
-session before, and the rest after the resume.
+From ``build/stages/times.txt`` of the clone. The stages up to
+eco_parasitics_3 ran before the stop, and the rest after the resume.
 
 .. list-table::
    :header-rows: 1

@@ -12,8 +12,8 @@ SG13G2 with a 117.5 MHz core clock, a 50 MHz AHB-Lite fabric clock and six
 ![Routed layout of run flow-20](doc/images/routed.png)
 
 The picture is the routed design of run flow-20, the layout of the present
-RTL and of Release 1.1: the six macros as three pairs in one column on the west edge, each pair's channel wires leaving east
-through its mouth, the PLL keep-out at the north-east corner, and the
+RTL and of Release 1.1: the six macros as three pairs in one column on the
+west edge, each pair's channel wires leaving east through its mouth, the PLL keep-out at the north-east corner, and the
 standard cells east of the column.
 
 ## Releases
@@ -34,8 +34,9 @@ hand-over without `bist_en`. Its views add an early timing model at each
 corner and take each corner's SPEF from sign-off's own extraction. flow-20
 is a resumed `make signoff`, not a rebuild from a clean checkout. It ran the
 three ECO rounds, the views and the checks stage with the present scripts
-on the synthesis, placement, tree and route of flow-18, in the build folder
-that flow-18's `make signoff` made (`runs/flow-20-clock-box.rst`).
+on the synthesis, placement, tree and route of flow-18, in a copy of the
+build folder that flow-18's `make signoff` made
+(`runs/flow-20-clock-box.rst`).
 `doc/release.rst` records both releases, and the open items stand in
 `signoff/pending`.
 

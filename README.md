@@ -43,7 +43,7 @@ build folder that flow-18's `make signoff` made
 ## Targets and results
 
 The first seven rows are of the present RTL, from `bash .ci/run` on a clean
-clone at commit b29a3c5. The rows from the cell count on are of flow-20, the
+clone at commit f85da5b. The rows from the cell count on are of flow-20, the
 present RTL's layout and Release 1.1, from the checks stage of its
 `make signoff` after commit cc28763, which runs the release sign-off and the
 project's own checks on its final database. Release 1.0's figures are in
@@ -51,11 +51,11 @@ project's own checks on its final database. Release 1.0's figures are in
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass on the RTL (sign-off's bench check, 16 of 16 items) | CI at b29a3c5 |
+| Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass on the RTL (sign-off's bench check, 16 of 16 items) | CI at f85da5b |
 | Throughput | one result per cycle over a burst | output_rate_pct 100 | same |
 | Latency | at most 32 cycles, fixed | latency_cycles 32, every carrier | same |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.7% of branches | CI at 18d170c, the same RTL and bench |
-| Mutants | 85% of 30, and 70% of 20 in control | 25 of 30 (missed), 19 of 20 | CI at b29a3c5 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 97.7% of branches | same |
+| Mutants | 85% of 30, and 70% of 20 in control | 25 of 30 (missed), 19 of 20 | same |
 | Negative rounding ties of K1 and K0 P01p | seen by the bench | both copies rounding toward zero fail | `make tie-check`, same |
 | No unknown control output after reset | four-state simulation | pass, with every case statement as a mux tree | `make xcheck`, same |
 | Cells | about 61,000 planned (the requirements' 31,000, corrected at the first synthesis), 62,000 in the limits | 61,162 without ABC buffers (849,903 um2) | flow-18 synthesis |

@@ -47,6 +47,8 @@ Runs
      - SIGNOFF FAIL: 28 checks pass, ``mutants`` fails, ``clocks`` fails only on its pending row (port skew 0.343 ns at slow, within 0.5 ns), ``lock`` not applicable in the clone; scan-shift, xcheck, power, gated, tie-check and check-views pass
    * - ``signoff run signoff/scorpius_ce.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions,sdc,corners,parasitics,electrical`` in the run clone
      - ``runs/signoff.csv`` written, 22 figures (``build/signoff/record_flow20``); the release run's record check, which compared flow-18's file, had passed
+   * - ``make decks`` on flow-20's database (``signoff run --only drc``, without ``--release``)
+     - the main and extra decks pass, 9,996 s on six threads beside other runs (``build/signoff/decks_flow20``)
    * - ``make power`` on the views' netlist and typical SPEF
      - idle 13.08% and one-branch 2K 57.35% of full load (55.98 mW), PASS
    * - ``make gated``
@@ -114,7 +116,7 @@ Open items
      - Release 1.1 comes from resumed runs on flow-18's route, as above.
    * - Kit's extra DRC rules in ``make signoff``
      - left out
-     - A release of over 10,000 cells leaves them out. ``make decks`` runs them.
+     - A release of over 10,000 cells leaves them out. ``make decks`` runs them, and they pass on flow-20's GDS.
 
 Release 1.0
 -----------

@@ -72,8 +72,13 @@ fails now, and the row was removed after the run::
 The latest port register at slow is still ``u_pilot.pilot_z_i[4]_reg``, now
 0.343 ns after the clk mean of 2.782 ns, within the bound of 0.5 ns. A
 session of the project's own with the ECO's procedures gave the same figure
-before the run. The scan shift,
-four-state, power, gated, tie-check and view readback checks pass.
+before the run. The scan shift, four-state, power, gated, tie-check and view
+readback checks pass.
+
+``make decks``, the kit's DRC decks with the extra rules that a release of
+this size leaves out, passes on flow-20's GDS in 9,996 s on CPUs 0 to 5::
+
+   PASS  drc          3 of 3 items passed, 9996 s
 
 .. list-table::
    :header-rows: 1

@@ -67,7 +67,7 @@ project's own checks on its final database. Release 1.0's figures are in
 | Clocks | port registers within 0.5 ns of the mean | met, 0.343 ns at slow (u_pilot.pilot_z_i[4]_reg, late), 0 of 226 over | same |
 | Grid, parasitics, crossings | sign-off | pass | same |
 | Static IR drop | at most 3% per rail | 0.083% (1.00 mV) on VDD, 0.082% (0.99 mV) on VSS | same |
-| DRC, LVS | no violation | pass, without the kit's extra DRC rules | same; the extra rules passed on flow-18, and `make decks` had not finished on flow-20 at this revision |
+| DRC, LVS | no violation | pass, without the kit's extra DRC rules | same; the extra rules pass on flow-20 too (`make decks`) |
 | Outline | about 1.6:1, 52% starting utilization | die 2469.60 x 1546.02 um, core 2450.40 x 1530.90 um | RTL freeze |
 | Idle power | at most 15% of full load | 13.08%, 7.32 of 55.98 mW | `make power` on flow-20's final netlist, extracted, typical corner |
 | One-branch 2K power | at most 60% of full load | 57.35%, 32.10 mW | same |
@@ -160,8 +160,8 @@ The open items, also in `signoff/pending`, and limits:
 - `make signoff` judges as a release, which leaves out the kit's extra DRC
   rules above 10,000 cells. `make decks` runs them, and they passed on
   flow-17's database in 88 minutes on five threads, and on flow-18's in
-  162 minutes on six threads beside other runs. On flow-20's they had not
-  finished at this revision.
+  162 minutes on six threads beside other runs, and on flow-20's in
+  167 minutes on six threads beside other runs.
 - The GDS, netlists and SPEF of the views are built by `make views` and are
   not kept in the repository, which holds no netlist, GDS or SPEF. The LEF,
   the Liberty files and the SDC of both modes are committed under `views/`.

@@ -29,10 +29,11 @@ more faults of the ECO scripts. flow-19 ran the three ECO rounds again in a
 copy of that clone at f5001b5, and flow-20 in a copy of flow-19's clone
 at ccd32cf, resumed once at 022234e. The views were committed at cc28763,
 before the checks stage. Each resumed run reused the stages whose inputs
-had not changed, so Release 1.1's route is flow-18's. Two scripts that
-those stages read changed after 38d3213, in code that they do not reach on
-this design. A rebuild from a clean checkout at the present commit has not
-run. The records are ``runs/flow-18-mended-rtl.rst``,
+had not changed, so Release 1.1's route is flow-18's. A fresh clone at
+commit a99f21b rebuilt synthesis through the detailed route and fill with
+``build/`` empty, byte for byte as flow-18's, but the ECO rounds, views and
+checks were not rerun from it, so a whole rebuild from a clean checkout at
+the present commit has not run. The records are ``runs/flow-18-mended-rtl.rst``,
 ``runs/flow-19-clock-mux-nets.rst`` and ``runs/flow-20-clock-box.rst``.
 
 Runs
@@ -113,7 +114,7 @@ Open items
      - The five survivors of Release 1.0, for the reasons given below. The ici_doppler case and the bist run's reset rounds added for the mends reach none of them.
    * - Clean rebuild (``signoff_run``)
      - not run
-     - Release 1.1 comes from resumed runs on flow-18's route, as above.
+     - Release 1.1 comes from resumed runs on flow-18's route, which a clean clone rebuilt byte for byte up to the fill, as above.
    * - Kit's extra DRC rules in ``make signoff``
      - left out
      - A release of over 10,000 cells leaves them out. ``make decks`` runs them, and they pass on flow-20's GDS.

@@ -158,6 +158,17 @@ reuses flow-18's route, made at commit 38d3213. Two files that the stages up
 to the route read have changed since, in code that those stages do not reach
 on this design: the clock net split now leaves antenna diodes out, and the
 tree stage runs it before any diode is placed, and the ECO's legalization
-frees FIRM cells, which the global route's hold repair does not call. A
-clean rebuild at the present commit was not run to show that it gives the
-same route.
+frees FIRM cells, which the global route's hold repair does not call.
+
+To check that, a fresh clone at commit a99f21b (the scripts of flow-20) ran
+``make synth``, ``make grt`` and ``make route`` with ``build/`` empty, at the
+Makefile's thread counts (6, and 12 for detailed routing, on CPUs 6 to 14).
+Synthesis, floorplan, placement, the tree, the detailed route and the fill
+came out byte for byte as flow-18's (``5_2_route.odb`` SHA-256
+4f6fc92d7dbca25e, ``5_3_fillcell.odb`` a925eb349526eda1). The global route
+database has the same cells, placements, orientations, connections and
+route guides, but its file is 28 bytes longer, with the same items listed in
+another internal order. The detailed route's violation count followed
+flow-18's at every iteration. The ECO rounds, the views and the checks were
+not rerun from that clean build, so a whole ``make signoff`` from a clean
+checkout at the present commit has still not run.

@@ -142,10 +142,10 @@ the views with their readback.
 The open items, also in `signoff/pending`, and limits:
 
 - Release 1.1's database comes from a resumed `make signoff` on flow-18's
-  route (`signoff_run`). A rebuild from a clean checkout at the present
-  commit has not run. Two scripts that the stages up to the route read
-  have changed since flow-18, in code that those stages do not reach on
-  this design, which the flow-20 record explains.
+  route (`signoff_run`). A clean checkout at the present scripts rebuilt
+  that route and its fill byte for byte, but the ECO rounds, views and
+  checks were not rerun from it, so a whole `make signoff` from a clean
+  checkout has not run (`runs/flow-20-clock-box.rst`).
 - A rerun of `make signoff` skips the project's own stages by content, but
   OpenROAD-flow-scripts judges synthesis through detailed route by file
   dates, so a fresh checkout over an old build folder runs them again.

@@ -160,7 +160,7 @@ on this design: the clock net split now leaves antenna diodes out, and the
 tree stage runs it before any diode is placed, and the ECO's legalization
 frees FIRM cells, which the global route's hold repair does not call.
 
-To check that, a fresh clone at commit a99f21b (the scripts of flow-20) ran
+To check that, run flow-21, a fresh clone at commit a99f21b (the scripts of flow-20) ran
 ``make synth``, ``make grt`` and ``make route`` with ``build/`` empty, at the
 Makefile's thread counts (6, and 12 for detailed routing, on CPUs 6 to 14).
 Synthesis, floorplan, placement, the tree, the detailed route and the fill

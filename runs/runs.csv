@@ -86,3 +86,5 @@ flow-20,mended (canceller sign; BIST take and reset),5_4_eco,0.101,0.00,0.050,0,
 flow-20,mended (canceller sign; BIST take and reset),5_5_eco,0.113,0.00,0.051,0,0,n/a,second round: 88 cells added and 7 resized; no early port register; 0 router violations and 0 antenna nets (12 diodes) in 20 min; on sign-off's parasitics of its finish setup +0.113 ns and hold +0.169 ns at slow with 13 slew and 3 capacitance violators
 flow-20,mended (canceller sign; BIST take and reset),5_6_eco,0.113,0.00,0.052,0,0,n/a,third round resumed at 022234e: 3 drivers sized up for 13 slew and 3 capacitance violators and 5 cells added; 0 router violations and 0 antenna nets (0 diodes) in 12 min
 flow-20,mended (canceller sign; BIST take and reset),6_final,0.113,0.00,0.036,0,0,1159200,make signoff checks stage after views commit cc28763 (release): SIGNOFF FAIL on mutants and on the clocks pending row alone (port skew 0.343 ns at slow); hold +0.169/+0.096/+0.036 ns at slow/typ/fast; IR 0.083%; own checks pass (idle 13.08% and one-branch 57.35% of 55.98 mW; gated 95.34%)
+flow-21,mended (canceller sign; BIST take and reset),5_1_grt,0.201,0.00,0.039,0,n/a,849903,make synth and make grt in a clean clone at a99f21b (the scripts of flow-20) on CPUs 6 to 11; synthesis through the tree byte for byte as flow-18's; global route with the same cells and guides and the same figures (file 28 bytes longer in internal order)
+flow-21,mended (canceller sign; BIST take and reset),5_3_fillcell,n/a,n/a,n/a,0,0,n/a,make route at 12 threads on CPUs 6 to 14: 0 violations; 5_2_route.odb and 5_3_fillcell.odb byte for byte as flow-18's (a925eb349526eda1); ECO rounds not rerun

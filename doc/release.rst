@@ -59,7 +59,7 @@ Runs
    * - ``make scan-shift``
      - all eight chains shift, SCAN PASS
    * - ``bash .ci/run`` on a clean clone
-     - 8 of 8 steps pass at commit cc28763 in 2,163 s on three CPUs beside other runs
+     - 8 of 8 steps pass at commit cc28763 in 2,163 s on three CPUs beside other runs, and at 11d1c34, which changes records and documents only, in 1,680 s on six CPUs
 
 Views
 ~~~~~
